@@ -1,0 +1,259 @@
+Hazelwood-EGQ design plan
+=========================
+
+Hazelwood-EGQ is the egress queue and ordering-aware virtual-channel
+scheduler of one PCIe Gen5 x8 switch port. It takes TLPs from the switch
+crossbar, one 64-byte line per cycle, stores them in SRAM with SEC-DED
+protection, keeps the PCIe producer-consumer order within each of four VCs,
+and sends them to the data-link layer as the link partner's credits allow.
+The block is one flat level, ``hazelwood_egq``, in ASAP7 at 800 MHz, with
+about 50,000 standard cells and twelve SRAM macros.
+
+This page is the specification of the implementation: sizes and margins,
+pipeline, clocking, floorplan, power grid and test. The port-level behaviour
+is in the interface specification (``doc/interface.rst``), the signals
+between units in ``doc/units.rst``, and the findings of the plan's review in
+``doc/design_review.rst``.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - derivation
+   * - line rate, each way
+     - 51.2 GB/s
+     - 64 bytes a cycle at 800 MHz
+   * - link rate, Gen5 x8
+     - 31.5 GB/s
+     - 32 GT/s x 8 lanes x 128/130 / 8; the port has 1.6 times the link's rate
+   * - payload buffer
+     - 128 lines, 8 KiB
+     - nine 128x64 macros, 576 bits a line (eight codewords)
+   * - header entries
+     - ``HEADER_ENTRIES``, 48 planned, 32 to 64 allowed
+     - three 64x64 macros, 192 bits a row; set from the first synthesis
+   * - private reservations
+     - 12 entries, 96 lines
+     - one entry and one largest TLP (8 lines) for each of the twelve queues
+   * - shared pool
+     - ``HEADER_ENTRIES - 12`` entries, 32 lines
+     - the rest; admission needs two headers' room, 2 entries and 16 lines
+   * - largest payload
+     - 512 bytes, 8 lines, 32 data credits
+     - Length up to 128 DW; data credits are 16 bytes
+   * - lines held per TLP at line rate
+     - about 6 cycles a line
+     - written at the end of t+2, read from t+4 at the earliest
+   * - issue FIFO
+     - 4 entries
+     - covers the read unit's three-cycle fetch for one-line TLPs
+
+Eight lines a queue is one largest TLP, so every queue can always take its
+next TLP while it is empty, whatever the others hold. The shared pool of 32
+lines is four largest TLPs, which covers the cut-through pipeline at line
+rate (a line stays about six cycles between its write and its read).
+
+Pipeline
+--------
+
+Cut-through latency is seven cycles from the header line's transfer on
+``xbar_*`` (cycle 0) to the first line on ``link_*``, against a limit of nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - header line on ``xbar_*``, captured by the input register
+   * - 1
+     - framing and parse, allocate entry and first line, build matrix rows,
+       encode; entry flops and memory write register loaded
+   * - 2
+     - header macro written; the scan registers the new entry ready
+   * - 3
+     - issue: credit gate, WRR, pick and update
+   * - 4
+     - header row and first-line addresses to the macros
+   * - 5
+     - header and payload read, SEC-DED decode and correct, registered
+   * - 6
+     - align header and payload, poison, output register loaded
+   * - 7
+     - first line on ``link_*``
+
+A payload line on ``xbar_*`` in cycle t is written to its macro at the end of
+cycle t+2, and its written bit is set at that edge, so the read unit can read
+it from cycle t+3. A crossbar bubble inside a TLP becomes a link bubble
+inside the same TLP, never a wrong line.
+
+The issue loop
+~~~~~~~~~~~~~~
+
+Everything that decides an issue is registered the cycle before: each
+entry's ready bit (valid, head of its queue, not blocked), each entry's
+"ready once its one blocker issues" bit with that blocker's number, and for
+each queue whether its head fits the credits and whether its next entry fits
+once the head has gone. In the issue cycle the credit gate selects one of the
+two credit results per queue by the previous pick, the WRR table picks the
+VC, a round-robin picks the type, and the pick clears the winner's valid bit
+and matrix columns, adds its credits to the consumed counters and moves the
+table pointer. The pick is a one-hot over the entries and fans out to every
+entry through a buffer tree. The loop is about 30 gate levels and closes at
+the slow corner with LVT and SLVT cells within the 32% SLVT limit.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 38 ps of setup
+uncertainty and 5% derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - notes
+   * - crossbar inputs to input register
+     - 1250 - 560 - 38 = 652 ps
+     - no logic ahead of the flops
+   * - ``xbar_valid`` to the input register's leaf gate
+     - 652 ps less the gate's setup
+     - enable pin straight from the port
+   * - ``link_ready`` to the output gate and skid select
+     - 1250 - 500 - 38 = 712 ps
+     - finding R2
+   * - ``fc_*`` inputs to the update register
+     - 1250 - 625 - 38 = 587 ps
+     - the update register's gate takes ``fc_valid``
+   * - trunk flop to the write-side and scheduler root gates
+     - about 950 ps less the insertion delay below the gate
+     - the longest enable path (finding R3)
+   * - macro read to decode register
+     - 1250 - 38 - 240 = 972 ps
+     - 218 ps clock-to-output with the 10% derate of a typical-only view
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the west edge and runs on an ungated trunk to a cluster of
+root clock gates near the centre of the standard-cell area, one per unit
+group: write side (input stage, write unit, line allocator, configuration),
+entry table and scheduler (with the credit counters), read side, and the
+macros. Below them, Yosys ``clockgate`` puts an ``ICGx1`` gate on every
+register bank with an enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+   * - input register leaf gate (on the trunk)
+     - ``xbar_valid``, straight from the port
+   * - credit update register leaf gate (on the trunk)
+     - ``fc_valid``, straight from the port
+   * - write side root
+     - trunk flop of ``xbar_valid``, or write side busy
+   * - entry table and scheduler root
+     - trunk flop of ``xbar_valid``, the update register's valid bit, or the
+       group busy
+   * - read side root
+     - registered: an issue next cycle, a TLP in the read pipeline, or a line
+       on the link
+   * - macro root
+     - registered: a write or a read next cycle
+
+While the synchronized core reset is asserted every enable is forced on, so
+every synchronous reset takes effect behind closed gates (finding R7).
+``scan_en`` drives the test enable of every gate. The target is at least 92%
+of flops behind a clock gate and skew within 80 ps over every ``clk`` sink,
+flops and macro clock pins, at every corner.
+
+Each reset is asserted asynchronously and released through
+``egq_reset_sync``, which ``test_mode`` makes transparent. Flops below it use
+the reset synchronously, since no ASAP7 scan flop has an asynchronous reset.
+``xbar_ready``, ``xbar_accept``, ``link_valid`` and ``fc_ready`` are ANDed with
+the synchronized reset, so they fall the moment ``rst_n`` falls.
+
+The only crossings are between ``clk`` and ``aon_clk``: the core's idle
+status and sleep-ready flag into the always-on side, the sleep request into
+the core, each through a two-flop ``egq_sync``; the idle threshold, held in
+the core and taken under a synchronized request and acknowledge; and the
+resets. Each crossing is bounded by ``set_max_delay`` of one core period with
+``-ignore_clock_latency``.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, sized from the first synthesis so that
+standard-cell and macro area fill 53% of the core. Its long north edge faces
+the crossbar and its long south edge the data-link layer.
+
+The nine payload macros form a band across the middle, west to east in bit
+order, with bank 0 (the lowest coded bits) at the east end. Their pins are
+on one side (west in R0), so they stand in mirrored pairs whose pin sides
+face a shared channel at least 10 um wide, and the backs of neighbouring
+pairs abut with a halo. Write data comes down from the north and read data
+leaves to the south, so each 64-bit word runs north to south in its own
+column. The three header macros stand in a column flush with the east edge,
+pins facing west. The entry table and scheduler take the full height between
+the band and the header column. The write control and line allocator sit in
+the north strip above the band's eastern pairs, and the read control and
+credits in the south strip below them, beside ``fc_*``. The input register
+lines the north edge and the output register the south edge, bit-sliced above
+and below their macros. The always-on logic and reset synchronizers sit at
+the west edge by their pins. Channels between macros get soft blockages, so
+the placer leaves them to routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``xbar_*``, ``xbar_data`` bit 0 at the east end and bit 511 at the west end
+   * - south
+     - ``link_*``, likewise in bit order; ``fc_*`` east of ``link_*``
+   * - west
+     - ``clk``, ``rst_n``, ``aon_clk``, ``aon_rst_n``, ``pm_*``, ``err_*``,
+       ``scan_*``, ``test_mode``
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid is M1 and M2 rails, M5, M6 and M7 straps, and
+M8 and M9 straps fed from a bump array of 50 um pitch in x and y, VDD and VSS
+alternating like a checkerboard, the first bump at (25, 25) um from the die's
+lower-left corner. Each bump is a 16 um square pad that feeds its rail's M9
+straps under it, and those points are the feed points of the IR-drop check.
+The static drop must stay within 3% per rail at 1.25 times full-load power,
+so the check holds it to 2.4% at the workload's own power. The workload is
+the steady window of the full-load run, from ``load_start_ns`` to
+``load_end_ns``, with payload sizes that make every TLP as many lines out as
+in (finding R13).
+
+Power
+-----
+
+Full load is all four VCs at line rate both ways. Idle is no traffic, full
+credits and no sleep request, and must draw at most 15% of full-load
+standard-cell power. Partial load is one VC at a quarter of line rate, at
+most 40% of full load, for standard cells alone and with SRAM power scaled by
+access counts from the estimates of 1.5 mW per 128x64 and 1.0 mW per 64x64
+macro at full load. The macros have only a typical view, so every figure that
+rests on them is an estimate.
+
+Test
+----
+
+Flops are swapped to ``SDFH*`` scan flops after floorplanning and stitched
+by location into 16 chains on ``clk`` and one on ``aon_clk`` (chain 16), so
+no chain mixes clocks. Synchronizer flops stay out of the chains. ``scan_en``
+drives the clock gates' test enable, and ``test_mode`` makes the reset
+synchronizers transparent. The scan ports stand in the RTL, with outputs tied
+low until stitching.

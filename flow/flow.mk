@@ -1,0 +1,72 @@
+# Hazelwood-EGQ implementation flow
+#
+# Each stage depends on a stamp that holds a hash of its inputs' contents. A stamp file is
+# rewritten only when the hash changes, so a stage reruns when a script, setting, constraint
+# or RTL file changes, and not when a fresh checkout merely gives the files new dates.
+
+FLOW_OUT ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_LOGS := $(FLOW_OUT)/logs
+FLOW_STAMPS := $(FLOW_OUT)/stamps
+FLOW_RUN := FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_OPENROAD := $(FLOW_RUN) openroad -no_init -no_splash -exit
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_RTL = $(sort $(wildcard rtl/*.v))
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+
+FLOW_INPUTS_synth = flow/synth.tcl flow/settings.tcl $(FLOW_RTL)
+FLOW_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_scan_swap = flow/scan_swap.tcl $(FLOW_COMMON)
+FLOW_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
+FLOW_INPUTS_place = flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_bumps = flow/bumps.tcl flow/settings.tcl
+
+.PHONY: synth floorplan scan_swap pdn place bumps check_floorplan check_floorplan_bad flow_clean FORCE
+FORCE:
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_1_floorplan.odb
+scan_swap: $(FLOW_OUT)/2_2_scan_swap.odb
+pdn: $(FLOW_OUT)/2_3_pdn.odb
+place: $(FLOW_OUT)/3_place.odb
+bumps: signoff/power_sources.toml
+
+# Rewrite a stage's stamp when the hash of its inputs and tools differs
+$(FLOW_STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@{ yosys -V; openroad -version; sha256sum $(FLOW_INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/synth
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_RUN) yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
+	@cat $(FLOW_OUT)/reports/synth_vt.txt
+
+$(FLOW_OUT)/1_synth_sync.txt: $(FLOW_OUT)/1_synth.v
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan $(FLOW_OUT)/1_synth.v
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_1_floorplan.log
+
+$(FLOW_OUT)/2_2_scan_swap.odb: $(FLOW_STAMPS)/scan_swap $(FLOW_OUT)/2_1_floorplan.odb $(FLOW_OUT)/1_synth_sync.txt
+	set -o pipefail; $(FLOW_OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(FLOW_LOGS)/2_2_scan_swap.log
+
+$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn $(FLOW_OUT)/2_2_scan_swap.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_LOGS)/2_3_pdn.log
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_STAMPS)/place $(FLOW_OUT)/2_3_pdn.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+
+signoff/power_sources.toml: $(FLOW_STAMPS)/bumps $(FLOW_OUT)/2_3_pdn.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/bumps.tcl 2>&1 | tee $(FLOW_LOGS)/bumps.log
+
+# Hold the placed database to the floorplan and scan targets, and show that a flipped macro fails
+check_floorplan: $(FLOW_OUT)/3_place.odb
+	set -o pipefail; FLOW_CHECK_DB=$(FLOW_OUT)/3_place.odb $(FLOW_OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+
+check_floorplan_bad: $(FLOW_OUT)/3_place.odb
+	set -o pipefail; $(FLOW_OPENROAD) tests/cases/check_floorplan_flipped_macro.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_bad.log
+
+flow_clean:
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,105 @@
+# Hazelwood-EGQ flow settings
+
+# Design
+set design_top hazelwood_egq
+set header_entries 48
+set clock_period 1250
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set payload_master fakeregfile_128x64
+set header_master fakeregfile_64x64
+
+# Flavors, default first
+set vt_default RVT
+set vt_others {LVT SLVT}
+set slvt_max_pct 32.0
+
+# Return the standard-cell Liberty files of one corner (SS, TT, FF) for the given flavors
+proc liberty_files {corner vts} {
+    set files {}
+    foreach vt $vts {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+        }
+        lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# Return the standard-cell LEF files of the given flavors
+proc cell_lefs {vts} {
+    set files {}
+    foreach vt $vts {
+        set tag [string map {VT {}} $vt]
+        lappend files $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    return $files
+}
+
+# Synthesis
+set synth_corner SS
+set synth_logic_vts {RVT LVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL*}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_bits 4
+set tie_low_cell {TIELOx1_ASAP7_75t_R L}
+set tie_high_cell {TIEHIx1_ASAP7_75t_R H}
+set pass_buffer_cell {BUFx2_ASAP7_75t_R A Y}
+set abc_driver_cell BUFx2_ASAP7_75t_R
+set abc_load_ff 3.898
+set sync_modules {egq_sync egq_reset_sync}
+
+# Floorplan
+# Macros stand on a 2.16 um grid from the die origin, which is a whole number of rows and of M4 tracks,
+# so that their M4 pins land on tracks; the core margin keeps the core on that grid.
+# Pin channels are 12 um, over the plan's 10 um, for the 400 or so pins of a macro pair.
+set target_utilization 0.53
+set aspect_ratio 1.6
+set die_outline {}
+set core_margin 2.16
+set macro_y_grid 2.16
+set macro_halo 2.16
+set channel_width 12.096
+set header_gap 2.16
+set pin_layer_north_south M5
+set pin_layer_west M4
+set pin_depth 0.4
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_max_distance 30
+
+# Scan
+set scan_enable_port scan_en
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 4.856 10.8 2.0}
+set bump_pitch 50.0
+set bump_first {25.0 25.0}
+set bump_pad 16.0
+set bump_strap_width 1.6
+set bump_strap_offset 4.0
+set bump_point_step 4.0
+set m8_m9_rc {{M8 8.4e-3} {M9 8.9e-3}}
+
+# Timing
+set async_inputs {rst_n aon_rst_n}
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set top_supply_layer M9
+
+# Placement
+set place_density 0.62
+set place_repair_tns 10
+set place_repair_passes 20
+set utilization_max_placed 0.75

@@ -1,0 +1,34 @@
+// Simulation model of fakeregfile_64x64
+
+module fakeregfile_64x64 (
+  input           rclk,
+  input           ren_in,
+  input  [5:0]    raddr_in,
+  output [63:0]   rdata_out,
+  input           wclk,
+  input           wen_in,
+  input  [5:0]    waddr_in,
+  input  [63:0]   wdata_in,
+  input  [63:0]   wmask_in
+);
+
+  reg [63:0] memory [0:63];
+  reg [63:0] read_data;
+
+  // Write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read, and hold the word until the next read
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      read_data <= memory[raddr_in];
+    end
+  end
+
+  assign rdata_out = read_data;
+
+endmodule

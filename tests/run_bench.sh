@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Hazelwood-EGQ testbench runs
+#
+# Usage: tests/run_bench.sh [RUN]   e.g. tests/run_bench.sh test=credits
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+mkdir -p "$out"
+
+# Read the sources and runs from the design description
+mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+models=(models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$out/cells.v")
+
+# Model the kit's clock gate from its function, as the sign-off tool does
+# from the Liberty view
+cat > "$out/cells.v" <<'CELLS'
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enabled;
+  always_latch if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+CELLS
+
+# Build the bench
+echo "bench: building with Verilator"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --x-initial unique --x-assign unique --top-module tb_hazelwood_egq -Itests/tb \
+  --Mdir "$out/obj" -o bench -j 4 \
+  "${rtl[@]}" "${models[@]}" tests/tb/tb_hazelwood_egq.sv > "$out/build.log" 2>&1 || {
+  grep -m 20 '%Error' "$out/build.log" || tail -20 "$out/build.log"
+  echo "bench: build failed, see $out/build.log"
+  exit 1
+}
+
+# Run each entry, or the one named
+failed=0
+ran=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  if [ $# -gt 0 ] && [ "$name" != "$1" ] && [ "$name" != "test=$1" ]; then
+    continue
+  fi
+  log="$out/run.${name//[^A-Za-z0-9_=,.-]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.25 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^\s*$' | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  ran=$((ran + 1))
+  printf '%-24s %s  %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
+  if [ "$verdict" = FAIL ]; then
+    grep -m 5 -E '^ERROR|BENCH FAIL|%Error' "$log" | sed 's/^/    /'
+  fi
+done
+
+if [ "$ran" -eq 0 ]; then
+  echo "bench: no run named $1"
+  exit 1
+fi
+echo "$((ran - failed)) passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -244,8 +244,8 @@ link. It is sent with exactly the lines that its payload length gives, with
 Admission and ``xbar_accept``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port holds ``HEADER_ENTRIES`` header entries (48 unless the design plan
-says otherwise) and 128 payload lines. Each of the twelve queues owns a
+The port holds ``HEADER_ENTRIES`` header entries (32, as the design plan
+sets it) and 128 payload lines. Each of the twelve queues owns a
 private reservation of one entry and eight lines, and the rest form a shared
 pool of ``HEADER_ENTRIES - 12`` entries and 32 lines. An admitted TLP holds
 one entry and ``ceil(P / 64)`` lines, counted from the cycle after its header

@@ -35,8 +35,8 @@ Sizes and margins
      - 128 lines, 8 KiB
      - nine 128x64 macros, 576 bits a line (eight codewords)
    * - header entries
-     - ``HEADER_ENTRIES``, 48 planned, 32 to 64 allowed
-     - three 64x64 macros, 192 bits a row; set from the first synthesis
+     - ``HEADER_ENTRIES`` = 32 (32 to 64 allowed)
+     - three 64x64 macros, 192 bits a row; set from the cell counts below
    * - private reservations
      - 12 entries, 96 lines
      - one entry and one largest TLP (8 lines) for each of the twelve queues
@@ -52,6 +52,29 @@ Sizes and margins
    * - issue FIFO
      - 4 entries
      - covers the read unit's three-cycle fetch for one-line TLPs
+
+The entry count was set from trial synthesis of the whole block, with the
+flow's synthesis script, for the value nearest 50,000 standard cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HEADER_ENTRIES``
+     - cells
+     - cell area (um2, macros included)
+   * - 32
+     - 52,482
+     - 10,322
+   * - 40
+     - 59,815
+     - 11,320
+   * - 48
+     - 70,545
+     - 12,761
+
+The counts include the twelve macros and come from the synthesis reports of
+the RTL at the commit that sets 32. Each entry costs two matrix rows and
+columns, so the count grows faster than linearly.
 
 Eight lines a queue is one largest TLP, so every queue can always take its
 next TLP while it is empty, whatever the others hold. The shared pool of 32

@@ -232,8 +232,9 @@ foreach bus {xbar_data link_data} {
 
 # Scan: every plain flop swapped and on scan enable, clock gates on scan enable, synchronizers left out
 set sync_paths {}
-if {[file exists [file dirname $file]/1_synth_sync.txt]} {
-    set handle [open [file dirname $file]/1_synth_sync.txt]
+set sync_file [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]/1_synth_sync.txt
+if {[file exists $sync_file]} {
+    set handle [open $sync_file]
     set sync_paths [split [string trim [read $handle]] \n]
     close $handle
 }

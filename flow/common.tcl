@@ -165,5 +165,18 @@ proc check_constrained {} {
             lappend failures "[lindex $error 0] [lrange $objects 0 9]"
         }
     }
+
+    # Catch a port with a -min delay and no -max, which check_timing lets pass
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $::async_inputs || $name in $clock_ports} continue
+        set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach path_end [find_timing_paths -unconstrained -path_delay max $way $port] {
+            if {[$path_end is_unconstrained]} {
+                lappend failures "$name: no bound on its setup paths"
+            }
+        }
+    }
     return $failures
 }

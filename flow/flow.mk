@@ -19,7 +19,7 @@ FLOW_INPUTS_synth = flow/synth.tcl flow/settings.tcl $(FLOW_RTL)
 FLOW_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_scan_swap = flow/scan_swap.tcl $(FLOW_COMMON)
 FLOW_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
-FLOW_INPUTS_place = flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_place = flow/place.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_bumps = flow/bumps.tcl flow/settings.tcl
 
 .PHONY: synth floorplan scan_swap pdn place bumps check_floorplan check_floorplan_bad flow_clean FORCE

@@ -49,7 +49,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Check that both supplies reach every macro and placed cell
+# Check both supply grids
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -67,6 +67,13 @@ if {[catch {check_placement -verbose -report_file_name $reports/3_place_check.rp
     error "check_placement: $message"
 }
 
+# Connect and check the supplies of the repair buffers
+global_connect
+set failures [check_supplies]
+if {[llength $failures]} {
+    error "[llength $failures] supply checks failed after timing repair: [lrange $failures 0 4]"
+}
+
 # Check that every cell's centre lies within the tap distance of a tap in its own row
 step "tap distance"
 set tap_limit [expr {round($tap_max_distance * $dbu)}]
@@ -120,9 +127,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_cells 3_place
 puts [exec cat $reports/3_place_timing.txt]
 
-# Draw the layout, and the placement density with the cells hidden
+# Draw the layout, shrunk from a size at which the cells show, and the placement density with the cells hidden
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/3_place_layout.png
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/3_place_layout_full.png
+exec klayout -b -rd source=$reports/3_place_layout_full.png -rd target=$reports/3_place_layout.png -rd width=600 -r flow/shrink_image.py
+file delete $reports/3_place_layout_full.png
 gui::set_heatmap Placement ShowLegend 1
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4

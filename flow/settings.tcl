@@ -2,7 +2,7 @@
 
 # Design
 set design_top hazelwood_egq
-set header_entries 48
+set header_entries 32
 set clock_period 1250
 
 # Platform

@@ -1,7 +1,13 @@
 -- Hazelwood-EGQ message model
 
+-- Sizes. With ORDER_ATTRIBUTES at 0 every TLP is plain, which leaves room
+-- for a fourth TLP. No run holds more TLPs than it sends, so the entry and
+-- line arrays are that large, and the shared pool is checked on the usage
+-- counters. Credit counters are 2 bits wide and the receiver holds one TLP
+-- of each queue.
 const
-  TLPS: 4;
+  TLPS: 3;
+  ORDER_ATTRIBUTES: 1;
   ENTRIES: TLPS;
   LINES: TLPS;
   POOL_ENTRIES: 2;
@@ -62,11 +68,16 @@ type
     consumed: modulo_t;
   end;
 
+  -- port counters, then the link partner's own view of the queue
   credit_t: record
     hdr: field_t;
     data: field_t;
+    hdr_infinite: boolean;
+    data_infinite: boolean;
     hdr_free: buffer_t;
     data_free: buffer_t;
+    hdr_limit: modulo_t;
+    data_limit: modulo_t;
   end;
 
 var
@@ -154,16 +165,24 @@ begin
   return used;
 end;
 
--- xbar_accept for the next cycle from this cycle's counters and accept bits
-procedure next_accept();
+-- xbar_accept of a queue for the next cycle, from this cycle's counters and
+-- accept bit
+function accept_next(v: vc_t; k: kind_t): boolean;
 var pool_ok: boolean;
 begin
   pool_ok := pool_used_entries() + 2 <= POOL_ENTRIES & pool_used_lines() + 2 <= POOL_LINES;
+  return pool_ok | (used_entries[v][k] = 0 & !accept[v][k]);
+end;
+
+procedure next_accept();
+var next: array[vc_t] of array[kind_t] of boolean;
+begin
   for v: vc_t do
     for k: kind_t do
-      accept[v][k] := pool_ok | (used_entries[v][k] = 0 & !accept[v][k]);
+      next[v][k] := accept_next(v, k);
     end;
   end;
+  accept := next;
 end;
 
 -- credit check of one field
@@ -178,20 +197,10 @@ begin
   return (f.limit + 2 * CREDIT_MOD - f.consumed - need) % CREDIT_MOD <= CREDIT_MOD / 2;
 end;
 
--- The check depends only on the difference of limit and consumed counter,
--- so both are moved to make the consumed counter zero after every step.
--- This merges states that differ only in how many TLPs a queue has carried.
-procedure rebase(var f: field_t);
-begin
-  f.limit := (f.limit + CREDIT_MOD - f.consumed) % CREDIT_MOD;
-  f.consumed := 0;
-end;
-
 procedure consume(var f: field_t; need: 0..1);
 begin
   if f.state = FINITE then
     f.consumed := (f.consumed + need) % CREDIT_MOD;
-    rebase(f);
   end;
 end;
 
@@ -199,7 +208,25 @@ procedure refund(var f: field_t; need: 0..1);
 begin
   if f.state = FINITE then
     f.consumed := (f.consumed + CREDIT_MOD - need) % CREDIT_MOD;
-    rebase(f);
+  end;
+end;
+
+-- take one field of an update; a zero limit in the first update makes the
+-- field infinite, and an infinite field ignores later updates
+procedure take_update(var f: field_t; limit: modulo_t);
+begin
+  switch f.state
+    case NO_UPDATE:
+      if limit = 0 then
+        f.state := INFINITE;
+        undefine f.consumed;
+      else
+        f.state := FINITE;
+        f.limit := limit;
+      end;
+    case FINITE:
+      f.limit := limit;
+  else
   end;
 end;
 
@@ -211,22 +238,24 @@ begin
        & fits(credit[entry[e].vc][entry[e].kind].data, entry[e].payload ? 1 : 0);
 end;
 
--- the link partner holds a non-posted request while a posted request or
--- completion of the VC is still to come
-function can_consume(t: tag_t): boolean;
+-- The link partner gives no non-posted credit, first or returned, while a
+-- posted request or completion of the VC is still to come.
+function withholds(v: vc_t; k: kind_t): boolean;
 begin
-  return tlp[t].phase = RECEIVED
-       & (tlp[t].kind != NONPOSTED
-          | forall u: tag_t do
-              !(undelivered(u) & tlp[u].vc = tlp[t].vc & tlp[u].kind != NONPOSTED)
-            end);
+  return k = NONPOSTED
+       & exists u: tag_t do undelivered(u) & tlp[u].vc = v & tlp[u].kind != NONPOSTED end;
 end;
 
--- the first update is offered once the queue holds a TLP, since before that
--- it cannot change a decision
+function can_consume(t: tag_t): boolean;
+begin
+  return tlp[t].phase = RECEIVED & !withholds(tlp[t].vc, tlp[t].kind);
+end;
+
+-- The first update is offered once the queue holds a TLP, since before that
+-- it cannot change a decision.
 function can_first_update(v: vc_t; k: kind_t): boolean;
 begin
-  return credit[v][k].hdr.state = NO_UPDATE
+  return credit[v][k].hdr.state = NO_UPDATE & !withholds(v, k)
        & exists u: tag_t do in_port(u) & tlp[u].vc = v & tlp[u].kind = k end;
 end;
 
@@ -240,8 +269,7 @@ begin
   end;
   if offer then
     t := sent - 1;
-    if accept[tlp[t].vc][tlp[t].kind] | used_entries[tlp[t].vc][tlp[t].kind] = 0
-       | (pool_used_entries() + 2 <= POOL_ENTRIES & pool_used_lines() + 2 <= POOL_LINES) then
+    if accept[tlp[t].vc][tlp[t].kind] | accept_next(tlp[t].vc, tlp[t].kind) then
       return true;
     end;
   end;
@@ -327,7 +355,7 @@ begin
       end;
     end;
   end;
-  return pool_used_entries() <= POOL_ENTRIES & pool_used_lines() <= POOL_LINES;
+  return true;
 end;
 
 startstate
@@ -365,13 +393,14 @@ begin
 end;
 
 -- crossbar offers its next header and holds it until it transfers. Posted
--- writes and completions carry one payload line, reads none. A read always
--- has RO or IDO set, since a plain read must behave as one with RO. A field
--- that cannot matter is left undefined.
+-- writes and completions carry one payload line, reads none. With ordering
+-- attributes, a read always has RO or IDO set, since a plain read must
+-- behave as one with RO. A field that cannot matter is left undefined.
 ruleset v: vc_t; k: kind_t; mode: mode_t; id: id_t do
   rule "crossbar offers a header"
     !offer & sent < TLPS
-    & (k != POSTED | mode = PLAIN) & (k != NONPOSTED | mode != PLAIN)
+    & (ORDER_ATTRIBUTES = 0 -> mode = PLAIN)
+    & (ORDER_ATTRIBUTES = 1 -> (k != POSTED | mode = PLAIN) & (k != NONPOSTED | mode != PLAIN))
   ==>
   begin
     tlp[sent].phase := OFFERED;
@@ -380,7 +409,7 @@ ruleset v: vc_t; k: kind_t; mode: mode_t; id: id_t do
     tlp[sent].ro := mode = RELAXED;
     tlp[sent].ido := mode = ID_BASED;
     tlp[sent].payload := k != NONPOSTED;
-    if k = POSTED | mode = ID_BASED then
+    if (k = POSTED & ORDER_ATTRIBUTES = 1) | mode = ID_BASED then
       tlp[sent].id := id;
     end;
     sent := sent + 1;
@@ -415,7 +444,6 @@ begin
   offer := false;
 
   -- take an entry
-  assert exists f: entry_t do !entry[f].held end "no free entry for an admitted header";
   e := 0;
   while entry[e].held do
     e := e + 1;
@@ -426,7 +454,7 @@ begin
   entry[e].kind := tlp[t].kind;
   entry[e].payload := tlp[t].payload;
   entry[e].header := t;
-  if tlp[t].kind = POSTED then
+  if tlp[t].kind = POSTED & ORDER_ATTRIBUTES = 1 then
     entry[e].id := tlp[t].id;
   end;
 
@@ -444,7 +472,6 @@ begin
 
   -- take a line and write the payload
   if tlp[t].payload then
-    assert exists m: line_t do !line[m].held end "no free line for an admitted header";
     l := 0;
     while line[l].held do
       l := l + 1;
@@ -535,12 +562,15 @@ ruleset poison: boolean do
       undefine tlp[t];
       tlp[t].phase := RETIRED;
     else
-      -- receiver must have room for it
-      if credit[v][k].hdr.state = FINITE then
+      -- receiver must have had its first update and have room for the TLP
+      if credit[v][k].hdr.state = NO_UPDATE then
+        error "TLP sent before the first credit update";
+      end;
+      if !credit[v][k].hdr_infinite then
         assert credit[v][k].hdr_free >= 1 "header credit overrun";
         credit[v][k].hdr_free := credit[v][k].hdr_free - 1;
       end;
-      if need = 1 & credit[v][k].data.state = FINITE then
+      if need = 1 & !credit[v][k].data_infinite then
         assert credit[v][k].data_free >= 1 "data credit overrun";
         credit[v][k].data_free := credit[v][k].data_free - 1;
       end;
@@ -549,7 +579,8 @@ ruleset poison: boolean do
   end;
 end;
 
--- link partner consumes a TLP, frees its buffer and sends the new limits
+-- Link partner consumes a TLP, frees its buffer and sends its new limits,
+-- which the port takes at once. An infinite field is sent as zero.
 ruleset t: tag_t do
   rule "partner consumes"
     can_consume(t)
@@ -559,21 +590,23 @@ ruleset t: tag_t do
   begin
     v := tlp[t].vc;
     k := tlp[t].kind;
-    if credit[v][k].hdr.state = FINITE then
+    if !credit[v][k].hdr_infinite then
       credit[v][k].hdr_free := credit[v][k].hdr_free + 1;
-      credit[v][k].hdr.limit := (credit[v][k].hdr.limit + 1) % CREDIT_MOD;
+      credit[v][k].hdr_limit := (credit[v][k].hdr_limit + 1) % CREDIT_MOD;
     end;
-    if tlp[t].payload & credit[v][k].data.state = FINITE then
+    if tlp[t].payload & !credit[v][k].data_infinite then
       credit[v][k].data_free := credit[v][k].data_free + 1;
-      credit[v][k].data.limit := (credit[v][k].data.limit + 1) % CREDIT_MOD;
+      credit[v][k].data_limit := (credit[v][k].data_limit + 1) % CREDIT_MOD;
     end;
+    take_update(credit[v][k].hdr, credit[v][k].hdr_infinite ? 0 : credit[v][k].hdr_limit);
+    take_update(credit[v][k].data, credit[v][k].data_infinite ? 0 : credit[v][k].data_limit);
     undefine tlp[t];
     tlp[t].phase := RETIRED;
   end;
 end;
 
--- first update of a queue; a zero limit makes that field infinite, and
--- only completion queues are given one
+-- First update of a queue. Only completion queues are given an infinite
+-- field, one at a time.
 ruleset v: vc_t; k: kind_t; hdr_infinite: boolean; data_infinite: boolean do
   rule "first credit update"
     can_first_update(v, k)
@@ -581,22 +614,18 @@ ruleset v: vc_t; k: kind_t; hdr_infinite: boolean; data_infinite: boolean do
     & !(hdr_infinite & data_infinite)
   ==>
   begin
-    if hdr_infinite then
-      credit[v][k].hdr.state := INFINITE;
-      undefine credit[v][k].hdr.consumed;
-    else
-      credit[v][k].hdr.state := FINITE;
-      credit[v][k].hdr.limit := RX_BUFFER;
+    credit[v][k].hdr_infinite := hdr_infinite;
+    credit[v][k].data_infinite := data_infinite;
+    if !hdr_infinite then
       credit[v][k].hdr_free := RX_BUFFER;
+      credit[v][k].hdr_limit := RX_BUFFER;
     end;
-    if data_infinite then
-      credit[v][k].data.state := INFINITE;
-      undefine credit[v][k].data.consumed;
-    else
-      credit[v][k].data.state := FINITE;
-      credit[v][k].data.limit := RX_BUFFER;
+    if !data_infinite then
       credit[v][k].data_free := RX_BUFFER;
+      credit[v][k].data_limit := RX_BUFFER;
     end;
+    take_update(credit[v][k].hdr, hdr_infinite ? 0 : RX_BUFFER);
+    take_update(credit[v][k].data, data_infinite ? 0 : RX_BUFFER);
   end;
 end;
 
@@ -605,6 +634,9 @@ invariant "every entry and line held by exactly one TLP"
 
 invariant "usage counters match the TLPs held"
   counters_ok();
+
+invariant "shared pool never over-committed"
+  pool_used_entries() <= POOL_ENTRIES & pool_used_lines() <= POOL_LINES;
 
 invariant "some TLP can move while work remains"
   progress_possible();

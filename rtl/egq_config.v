@@ -46,7 +46,7 @@ module egq_config (
   assign threshold_write = write_valid & (write_address == ADDRESS_IDLE_THRESHOLD);
   assign inject_write = write_valid & (write_address == ADDRESS_ECC_INJECT);
 
-  // WRR slots, four registers of eight slots
+  // Write the WRR slots
   genvar n;
   generate
     for (n = 0; n < 4; n = n + 1) begin : wrr_slots
@@ -60,7 +60,7 @@ module egq_config (
     end
   endgenerate
 
-  // Idle threshold as written
+  // Hold the written threshold
   always @(posedge clk) begin
     if (!rst_n) begin
       threshold_written <= 16'd64;
@@ -69,7 +69,7 @@ module egq_config (
     end
   end
 
-  // Synchronize the acknowledge from the always-on side
+  // Synchronize the acknowledge
   egq_sync ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -77,7 +77,8 @@ module egq_config (
     .q     (ack_synced)
   );
 
-  // Wait two cycles after reset so the synchronizer shows the real acknowledge
+  // Wait for the synchronizer
+  // After reset the synchronizer reads low for two cycles, whatever the acknowledge is.
   always @(posedge clk) begin
     if (!rst_n) begin
       settle <= 2'd2;
@@ -86,7 +87,8 @@ module egq_config (
     end
   end
 
-  // Send a new value only while no request is outstanding, so it holds stable
+  // Send the threshold
+  // A new value goes out only while no request is outstanding, so it holds stable until taken.
   assign handshake_idle = (settle == 2'd0) & (threshold_req == ack_synced);
   assign threshold_send = handshake_idle & threshold_dirty;
 
@@ -108,7 +110,7 @@ module egq_config (
     end
   end
 
-  // ECC injection fields
+  // Hold the injection fields
   always @(posedge clk) begin
     if (!rst_n) begin
       inject_header <= 1'b0;
@@ -125,7 +127,7 @@ module egq_config (
     end
   end
 
-  // Arm on a write with bit 23, disarm once used
+  // Arm, and disarm once used
   always @(posedge clk) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;

@@ -58,15 +58,15 @@ module egq_ingress (
   wire [9:0]  length;
   wire        length_bad;
   wire        header_bad;
-  wire        header_good;
   wire        header_dropped;
   wire        last_owed;
   wire        payload_stray;
   wire        second_error;
   wire        first_error;
 
-  // Capture the crossbar with no logic ahead, xbar_valid alone gating the bank
-  // No reset here: a line counts only with the captured xbar_ready, which reset holds low.
+  // Capture the crossbar line
+  // Nothing sits ahead of these flops, and xbar_valid alone enables their clock gate.
+  // They have no reset, because a line counts only with the captured xbar_ready, which reset holds low.
   always @(posedge clk) begin
     line_valid <= xbar_valid;
   end
@@ -83,7 +83,7 @@ module egq_ingress (
     end
   end
 
-  // Ready and accept registers
+  // Register ready and accept
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -94,7 +94,7 @@ module egq_ingress (
     end
   end
 
-  // Cut both at once when reset asserts
+  // Cut both as reset asserts
   assign xbar_ready = ready & rst_n;
   assign xbar_accept = accept & {12{rst_n}};
 
@@ -103,7 +103,7 @@ module egq_ingress (
   assign type_hot = 4'd1 << line_type;
   assign queue_hot = {{3{vc_hot[3]}}, {3{vc_hot[2]}}, {3{vc_hot[1]}}, {3{vc_hot[0]}}} & {4{type_hot[2:0]}};
 
-  // Qualify the captured line by the ready and accept it saw
+  // Qualify the line by what it saw
   assign line_taken = line_valid & line_ready;
   assign header_taken = line_taken & line_sop & (type_hot[3] | (|(queue_hot & line_accept)));
   assign payload_taken = line_taken & ~line_sop;
@@ -112,18 +112,17 @@ module egq_ingress (
   assign payload_bits = line_data[6];
   assign length = {line_data[17:16], line_data[31:24]};
   assign length_bad = (length == 10'd0) | (length > 10'd128);
-  assign header_bad = (line_type == 2'd3) | (payload_bits & length_bad);
-  assign header_good = header_taken & ~header_bad;
+  assign header_bad = type_hot[3] | (payload_bits & length_bad);
+  assign header_valid = header_taken & ~header_bad;
   assign header_dropped = header_taken & header_bad;
   assign header_dwords = payload_bits ? length[7:0] : 8'd0;
   assign header_lines = header_dwords[7:4] + {3'd0, header_dwords[3:0] != 4'd0};
 
-  assign header_valid = header_good;
-  assign header_stop = header_good & (header_lines != 4'd0) & line_eop;
-  assign header_poison = header_good & (header_lines == 4'd0) & ~line_eop;
+  assign header_stop = header_valid & (header_lines != 4'd0) & line_eop;
+  assign header_poison = header_valid & (header_lines == 4'd0) & ~line_eop;
   assign open_stop = header_taken & open;
 
-  // Judge the payload line against the open TLP
+  // Match payload to the open TLP
   assign last_owed = owed == 4'd1;
   assign payload_write = payload_taken & open;
   assign payload_link = payload_write & ~last_owed;
@@ -131,19 +130,20 @@ module egq_ingress (
   assign payload_poison = payload_write & last_owed & ~line_eop;
   assign payload_stray = payload_taken & ~open & ~discard;
 
-  // Count errors: a header that cuts the open TLP short can be bad itself
+  // Count errors
+  // A header that cuts the open TLP short can be bad itself, so a cycle can hold two.
   assign first_error = open_stop | header_dropped | header_stop | header_poison | payload_stop | payload_poison | payload_stray;
   assign second_error = open_stop & (header_dropped | header_stop | header_poison);
   assign malformed_count = {second_error, first_error & ~second_error};
 
-  // Framing state
+  // Track the open TLP
   always @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
       owed <= 4'd0;
       discard <= 1'b0;
     end else if (header_taken) begin
-      open <= header_good & (header_lines != 4'd0) & ~line_eop;
+      open <= header_valid & (header_lines != 4'd0) & ~line_eop;
       owed <= header_lines;
       discard <= ~line_eop & (header_bad | (header_lines == 4'd0));
     end else if (payload_write) begin

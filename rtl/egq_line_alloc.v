@@ -43,7 +43,7 @@ module egq_line_alloc (
   wire [127:0] stop_hit;
   wire [127:0] line_enable;
 
-  // Find the lowest set bit of 128 in two levels of 16 groups of 8
+  // Find the lowest set bit, by groups of eight
   function [6:0] lowest_set;
     input [127:0] bits;
     reg   [15:0]  group_any;
@@ -77,13 +77,14 @@ module egq_line_alloc (
   assign mark_hit = {127'd0, mark_valid} << mark_line;
   assign stop_hit = {127'd0, stop_valid} << stop_line;
 
-  // Look ahead for both outcomes so that pop only selects
+  // Look up both outcomes
+  // Pop comes late in the cycle, so it only selects.
   assign free_released = free | released;
   assign free_after = pop ? (free_released & ~head) : free_released;
   assign first_free = lowest_set(free_released);
   assign second_free = lowest_set(free_released & ~head);
 
-  // Free list and its registered head
+  // Update the free list
   always @(posedge clk) begin
     if (!rst_n) begin
       free <= {128{1'b1}};
@@ -96,7 +97,7 @@ module egq_line_alloc (
 
   assign line_enable = mark_hit | stop_hit | released;
 
-  // Per-line state: set by the write unit, cleared on release
+  // Set and clear each line
   genvar line;
   generate
     for (line = 0; line < 128; line = line + 1) begin : per_line
@@ -118,7 +119,7 @@ module egq_line_alloc (
     end
   endgenerate
 
-  // Look up for the read unit
+  // Serve the read unit
   assign look_written = written[look_line];
   assign look_link = linked[look_line];
   assign look_stop = stopped[look_line];

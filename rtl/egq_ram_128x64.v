@@ -1,4 +1,4 @@
-// Payload memory, 9 x fakeregfile_128x64
+// Payload memory
 
 module egq_ram_128x64 (
   input           clk,
@@ -10,7 +10,7 @@ module egq_ram_128x64 (
   output [575:0]  rdata
 );
 
-  // Bank 0: bits 63:0
+  // Bank 0 holds bits 63:0
   fakeregfile_128x64 u_bank0 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -23,7 +23,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 1: bits 127:64
+  // Bank 1 holds bits 127:64
   fakeregfile_128x64 u_bank1 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -36,7 +36,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 2: bits 191:128
+  // Bank 2 holds bits 191:128
   fakeregfile_128x64 u_bank2 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -49,7 +49,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 3: bits 255:192
+  // Bank 3 holds bits 255:192
   fakeregfile_128x64 u_bank3 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -62,7 +62,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 4: bits 319:256
+  // Bank 4 holds bits 319:256
   fakeregfile_128x64 u_bank4 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -75,7 +75,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 5: bits 383:320
+  // Bank 5 holds bits 383:320
   fakeregfile_128x64 u_bank5 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -88,7 +88,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 6: bits 447:384
+  // Bank 6 holds bits 447:384
   fakeregfile_128x64 u_bank6 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -101,7 +101,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 7: bits 511:448
+  // Bank 7 holds bits 511:448
   fakeregfile_128x64 u_bank7 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -114,7 +114,7 @@ module egq_ram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 8: bits 575:512
+  // Bank 8 holds bits 575:512
   fakeregfile_128x64 u_bank8 (
     .rclk      (clk),
     .ren_in    (ren),

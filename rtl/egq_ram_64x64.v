@@ -1,4 +1,4 @@
-// Header memory, 3 x fakeregfile_64x64
+// Header memory
 
 module egq_ram_64x64 (
   input           clk,
@@ -10,7 +10,7 @@ module egq_ram_64x64 (
   output [191:0]  rdata
 );
 
-  // Bank 0: bits 63:0
+  // Bank 0 holds bits 63:0
   fakeregfile_64x64 u_bank0 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -23,7 +23,7 @@ module egq_ram_64x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 1: bits 127:64
+  // Bank 1 holds bits 127:64
   fakeregfile_64x64 u_bank1 (
     .rclk      (clk),
     .ren_in    (ren),
@@ -36,7 +36,7 @@ module egq_ram_64x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Bank 2: bits 191:128
+  // Bank 2 holds bits 191:128
   fakeregfile_64x64 u_bank2 (
     .rclk      (clk),
     .ren_in    (ren),

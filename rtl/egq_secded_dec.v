@@ -7,7 +7,7 @@ module egq_secded_dec (
   output        uncorrectable
 );
 
-  // Build the Hsiao columns: weight-3 bytes ascending, then weight-5 bytes ascending
+  // Build the Hsiao columns from weight-3 bytes, then weight-5 bytes, each ascending
   function [511:0] hsiao_columns;
     input integer count;
     integer target;
@@ -50,7 +50,7 @@ module egq_secded_dec (
 
   assign syndrome = check ^ codeword[71:64];
 
-  // Match the syndrome against every data column
+  // Locate a data error
   always @(*) begin
     for (i = 0; i < 64; i = i + 1) begin
       flip[i] = syndrome == COLUMNS[8 * i +: 8];
@@ -59,7 +59,7 @@ module egq_secded_dec (
 
   assign data = codeword[63:0] ^ flip;
 
-  // Classify: a data column or a single check bit is correctable, anything else nonzero is not
+  // Classify the syndrome
   assign single_check = (syndrome != 8'd0) && ((syndrome & (syndrome - 8'd1)) == 8'd0);
   assign single_data = |flip;
 

@@ -5,7 +5,7 @@ module egq_secded_enc (
   output [7:0]  check
 );
 
-  // Build the Hsiao columns: weight-3 bytes ascending, then weight-5 bytes ascending
+  // Build the Hsiao columns from weight-3 bytes, then weight-5 bytes, each ascending
   function [511:0] hsiao_columns;
     input integer count;
     integer target;
@@ -37,7 +37,7 @@ module egq_secded_enc (
   integer i;
   integer j;
 
-  // XOR each data bit into the check bits its column names
+  // Compute the check bits
   always @(*) begin
     parity = 8'd0;
     for (j = 0; j < 8; j = j + 1) begin

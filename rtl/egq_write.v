@@ -80,7 +80,7 @@ module egq_write #(
   localparam POOL_ENTRIES = HEADER_ENTRIES - 12;
   localparam [63:0] ENTRY_MASK = {64{1'b1}} >> (64 - HEADER_ENTRIES);
 
-  // Header parse and configuration match
+  // Header parse
   wire        config_match;
 
   // Entry free list
@@ -137,10 +137,10 @@ module egq_write #(
   wire [5:0]   done_pool_lines_header;
   wire [3:0]   give_lines_header;
   wire [3:0]   give_lines_none;
-  wire [5:0]   pool_entries_header;
-  wire [5:0]   pool_entries_none;
-  wire [5:0]   pool_lines_header;
-  wire [5:0]   pool_lines_none;
+  wire         give_entry;
+  wire [3:0]   give_lines;
+  wire         take_entry_now;
+  wire [3:0]   take_lines_now;
 
   // Error pulses
   reg  [1:0]   malformed_pending;
@@ -148,7 +148,7 @@ module egq_write #(
 
   integer q;
 
-  // Match the configuration message: Fmt 001, Type 10100, Message Code 0x7E, own Vendor ID
+  // Match Fmt 001, Type 10100, Message Code 0x7E and the Vendor ID
   assign config_match = (line_type == 2'd0)
                       & (line_data[7:0] == 8'h34)
                       & (line_data[63:56] == 8'h7E)
@@ -158,7 +158,7 @@ module egq_write #(
   assign config_address = line_data[103:96];
   assign config_data = {line_data[111:104], line_data[119:112], line_data[127:120]};
 
-  // Allocation bus
+  // Drive the allocation bus
   assign alloc_valid = header_valid & ~config_match;
   assign alloc_entry = free_entry;
   assign alloc_vc = line_vc;
@@ -170,7 +170,7 @@ module egq_write #(
   assign alloc_first_line = free_line;
   assign alloc_poison = header_poison;
 
-  // Find the lowest free entry in two levels of 8 groups of 8
+  // Find the lowest set bit, by groups of eight
   function [5:0] lowest_set;
     input [63:0] bits;
     reg   [7:0]  group_any;
@@ -198,7 +198,7 @@ module egq_write #(
     end
   endfunction
 
-  // Entry free list with its head looked up for both outcomes
+  // Look up the next free entry for both outcomes
   assign entry_released = {63'd0, rel_entry_valid} << rel_entry;
   assign entry_head = 64'd1 << free_entry;
   assign entry_free_released = entry_free | entry_released;
@@ -214,7 +214,7 @@ module egq_write #(
     end
   end
 
-  // Take a line for the first payload line at admission, and a successor with each line still owing more
+  // Pop a first line at admission and a successor with each line that owes more
   // A configuration message has no payload, so header_valid serves here without the late configuration match.
   assign header_pop = header_valid & (header_lines != 4'd0);
   assign pop = header_pop | payload_link;
@@ -227,7 +227,7 @@ module egq_write #(
     end
   end
 
-  // Line marks, at the edge that writes the line
+  // Mark each line as it is written
   always @(posedge clk) begin
     if (!rst_n) begin
       mark_link <= 1'b0;
@@ -243,8 +243,8 @@ module egq_write #(
   // The successor popped with the line is the current line by the time the line is marked
   assign mark_next = current_line;
 
-  // Stop marks: the open line of a TLP cut short, or the line just popped after an early end
-  assign new_stop = (header_stop & alloc_valid) | payload_stop;
+  // Stop the line owed by a TLP that ended early
+  assign new_stop = header_stop | payload_stop;
 
   // A header that cuts the open TLP short can stop its own first line too, so that stop waits a cycle.
   // A waiting stop never meets an open stop, since the stop that waits closed its TLP.
@@ -262,7 +262,7 @@ module egq_write #(
     end
   end
 
-  // Encode every 64-bit word of the line
+  // Encode each word of the line
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : encode_line
@@ -273,7 +273,7 @@ module egq_write #(
     end
   endgenerate
 
-  // Encode the pointer word of a header row: first line in bits 6:0, dwords in bits 14:7
+  // Encode the pointer word
   assign pointer_data = {header_dwords, free_line};
 
   egq_secded_enc encode_pointer (
@@ -281,7 +281,7 @@ module egq_write #(
     .check (pointer_check)
   );
 
-  // Flip the chosen bits of the chosen codeword in the next write of the target
+  // Inject the armed error
   // The flip follows payload_write, which is known early, and the write registers take it only on a real write.
   assign inject_mask = ({71'd0, 1'b1} << inject_first) | ({71'd0, inject_both} << inject_second);
   assign inject_now = inject_armed & (inject_header ^ payload_write);
@@ -294,11 +294,11 @@ module egq_write #(
     end
   endgenerate
 
-  // The pointer word is stored shortened: data bits 39:0 and the check bits
+  // Store the pointer word shortened to data bits 39:0 and the check bits
   assign pointer_codeword = {pointer_check, 25'd0, pointer_data}
                           ^ ({inject_mask[71:64], inject_mask[39:0]} & {48{inject_now & (inject_codeword == 3'd2)}});
 
-  // Memory write registers
+  // Load the memory write registers
   // Codewords 0 and 1 are header bytes 0 to 15 in both memories, so one register serves both.
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -347,7 +347,7 @@ module egq_write #(
   assign payload_wdata = {high_codewords, low_codewords};
   assign header_wdata = {header_pointer, low_codewords};
 
-  // Per-queue state decoded from the counters
+  // Decode the usage counters
   always @(*) begin
     for (q = 0; q < 12; q = q + 1) begin
       queue_held[q] = entries_held[6 * q +: 6] != 6'd0;
@@ -357,7 +357,7 @@ module egq_write #(
     end
   end
 
-  // Decode the queues of the header and of the finished TLP
+  // Decode both queues without an adder
   assign vc_hot = 4'd1 << line_vc;
   assign type_hot = 3'd1 << line_type;
   assign queue_hot = {{3{vc_hot[3]}}, {3{vc_hot[2]}}, {3{vc_hot[1]}}, {3{vc_hot[0]}}} & {4{type_hot}};
@@ -373,7 +373,7 @@ module egq_write #(
     end
   end
 
-  // What a header in the input stage would take from the pool
+  // Size the header's share of the pool
   // Both outcomes are prepared from the header fields, and alloc_valid, which comes late, only selects.
   assign take_entry = |(queue_hot & queue_held);
   assign take_lines = (header_lines > private_left) ? (header_lines - private_left) : 4'd0;
@@ -381,14 +381,16 @@ module egq_write #(
   assign pool_ok_none = (pool_entries_free >= 6'd2) & (pool_lines_free >= 6'd16);
   assign pool_ok = alloc_valid ? pool_ok_header : pool_ok_none;
 
-  // Admit for the next cycle: room for two unseen headers in the pool, or an empty queue not admitting now
+  // Decide the next accept
+  // The pool must hold two unseen headers, since one may transfer while this one is decided.
   always @(*) begin
     for (q = 0; q < 12; q = q + 1) begin
       accept_next[q] = ~sleep_hold & (pool_ok | (~queue_held[q] & ~header_hit[q] & ~accept_now[q]));
     end
   end
 
-  // What a finished TLP returns to the pool, after a header of its own queue in the same cycle
+  // Size the finished TLP's return
+  // A header of the same queue in the same cycle is counted first.
   assign same_queue = |(queue_hot & done_hot);
   assign give_entry_none = |(done_hot & queue_shared);
   assign give_entry_header = give_entry_none | same_queue;
@@ -396,22 +398,23 @@ module egq_write #(
   assign done_pool_lines_header = done_pool_lines + (same_queue ? {2'd0, take_lines} : 6'd0);
   assign give_lines_header = ({2'd0, done_lines} < done_pool_lines_header) ? done_lines : done_pool_lines_header[3:0];
 
-  assign pool_entries_none = pool_entries_free + {5'd0, give_entry_none};
-  assign pool_entries_header = pool_entries_free - {5'd0, take_entry} + {5'd0, give_entry_header};
-  assign pool_lines_none = pool_lines_free + ({2'd0, give_lines_none} & {6{done_valid}});
-  assign pool_lines_header = pool_lines_free - {2'd0, take_lines} + ({2'd0, give_lines_header} & {6{done_valid}});
+  // Update the pool in one sum
+  assign give_entry = done_valid & (alloc_valid ? give_entry_header : give_entry_none);
+  assign give_lines = {4{done_valid}} & (alloc_valid ? give_lines_header : give_lines_none);
+  assign take_entry_now = alloc_valid & take_entry;
+  assign take_lines_now = {4{alloc_valid}} & take_lines;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       pool_entries_free <= POOL_ENTRIES[5:0];
       pool_lines_free <= 6'd32;
     end else if (alloc_valid | done_valid) begin
-      pool_entries_free <= alloc_valid ? pool_entries_header : pool_entries_none;
-      pool_lines_free <= alloc_valid ? pool_lines_header : pool_lines_none;
+      pool_entries_free <= pool_entries_free + {5'd0, give_entry} - {5'd0, take_entry_now};
+      pool_lines_free <= pool_lines_free + {2'd0, give_lines} - {2'd0, take_lines_now};
     end
   end
 
-  // Usage counters, both outcomes prepared ahead of alloc_valid
+  // Count entries and lines per queue
   genvar u;
   generate
     for (u = 0; u < 12; u = u + 1) begin : usage
@@ -430,7 +433,7 @@ module egq_write #(
     end
   endgenerate
 
-  // Pulse err_malformed once per event, holding back a second event of the same cycle
+  // Pulse once per error, holding a second one back a cycle
   assign malformed_total = {1'b0, malformed_pending} + {1'b0, malformed_count};
 
   always @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Hazelwood-EGQ egress queue
 
 module hazelwood_egq #(
-  parameter        HEADER_ENTRIES = 48,
+  parameter        HEADER_ENTRIES = 32,
   parameter [15:0] CONFIG_VENDOR_ID = 16'h0000
 ) (
   input          clk,
@@ -366,6 +366,7 @@ module hazelwood_egq #(
     .alloc_poison     (alloc_poison),
     .pick             (pick),
     .issue            (issue),
+    .win_queue        (win_queue),
     .pick_entry       (pick_entry),
     .pick_first_line  (pick_first_line),
     .pick_dwords      (pick_dwords),

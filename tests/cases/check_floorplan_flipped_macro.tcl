@@ -16,16 +16,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$bank eq ""} {
     error "case: payload bank 3 not found"
 }
-set box [$bank getBBox]
+set x0 [[$bank getBBox] xMin]
+set y0 [[$bank getBBox] yMin]
 set flipped [dict get {R0 MY MY R0} [$bank getOrient]]
 puts "case: [$bank getName] [$bank getOrient] -> $flipped"
+$bank setPlacementStatus PLACED
 $bank setOrient $flipped
-$bank setLocation [$box xMin] [$box yMin]
+set moved [$bank getBBox]
+lassign [$bank getOrigin] x y
+$bank setOrigin [expr {$x + $x0 - [$moved xMin]}] [expr {$y + $y0 - [$moved yMin]}]
+$bank setPlacementStatus FIRM
 write_db $bad
 
 # Run the check on the copy; it must fail, and on bank 3's pin sides
 puts "case: running flow/check_floorplan.tcl on $bad"
-set status [catch {exec env FLOW_CHECK_DB=$bad openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>@1} log]
+set status [catch {exec env FLOW_CHECK_DB=$bad FLOW_OUT=$out openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>@1} log]
 puts $log
 set caught [regexp -line {^FAIL banks 4 and 3 pin sides +east east} $log]
 if {$status && $caught} {

@@ -40,14 +40,6 @@ puts "place: repair_design"
 repair_design
 detailed_placement
 estimate_parasitics -placement
-report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-    -format full -fields {fanout} -digits 0 > $out/place_loop_before.txt
-
-# Let the resizer upsize and swap Vt on the worst paths, as the block flow will
-puts "place: repair_timing"
-repair_timing -setup -setup_margin 0
-detailed_placement
-estimate_parasitics -placement
 
 # Report the issue loop by its endpoints, then the scan paths that feed it
 proc path_to {pattern file} {
@@ -55,15 +47,41 @@ proc path_to {pattern file} {
     report_checks -path_delay max -from [all_registers -clock_pins] -to $ends \
         -format full -fields {fanout} -digits 0 > $file
 }
-path_to {entry_table.age* entry_table.dep* entry_table.valid*} $out/place_loop_matrix.txt
-path_to {sched.fifo_data* sched.fifo_valid*} $out/place_loop_fifo.txt
-path_to {credit.queue*used*} $out/place_loop_credit.txt
-path_to {sched.at_or_after* sched.order_* sched.last_*} $out/place_loop_pointer.txt
-path_to {credit.credit_*} $out/place_scan_credit.txt
-path_to {entry_table.entry_* entry_table.head_ready* entry_table.next_ready* entry_table.posted_wait* entry_table.head_need* entry_table.next_need*} $out/place_scan_ready.txt
+proc report_groups {tag} {
+    set out $::out
+    path_to {entry_table.age* entry_table.dep* entry_table.valid*} $out/${tag}_loop_matrix.txt
+    path_to {sched.fifo_data* sched.fifo_valid*} $out/${tag}_loop_fifo.txt
+    path_to {credit.queue*used*} $out/${tag}_loop_credit.txt
+    path_to {sched.at_or_after* sched.order_* sched.last_*} $out/${tag}_loop_pointer.txt
+    path_to {credit.credit_*} $out/${tag}_scan_credit.txt
+    path_to {entry_table.entry_* entry_table.head_ready* entry_table.next_ready* entry_table.posted_wait* entry_table.head_need* entry_table.next_need*} $out/${tag}_scan_ready.txt
+}
+report_groups design
+
+# Let the resizer upsize and swap Vt on the worst paths, as the block flow
+# will, asking for the 80 ps skew budget as margin
+puts "place: repair_timing"
+repair_timing -setup -setup_margin 80
+detailed_placement
+estimate_parasitics -placement
+report_groups timing
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 0 > $out/place_ends.txt
 report_wns > $out/place_summary.txt
 report_tns >> $out/place_summary.txt
 report_design_area >> $out/place_summary.txt
+
+# Count cells by threshold voltage
+set vt_count [dict create LVT 0 SLVT 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $master]} {
+        dict incr vt_count SLVT
+    } elseif {[string match *_ASAP7_75t_L $master]} {
+        dict incr vt_count LVT
+    }
+}
+set summary [open $out/place_summary.txt a]
+puts $summary "cells LVT [dict get $vt_count LVT] SLVT [dict get $vt_count SLVT]"
+close $summary
 write_db $out/issue_side_placed.odb
 puts "place: reports in $out"

@@ -4,7 +4,7 @@ module tb_issue;
 
     parameter N = 48;
     parameter SEED = 1;
-    parameter RANDOM_CYCLES = 20000;
+    parameter RANDOM_CYCLES = 40000;
 
     // Clocks and gate
     reg clk = 1'b0;
@@ -129,6 +129,7 @@ module tb_issue;
     reg         auto_refund = 1'b0;
     reg         table_churn = 1'b0;
     integer     table_settle = 0;
+    integer     updates_taken = 0;
     integer     alloc_percent = 60;
     integer     ready_percent = 100;
     integer     refund_percent = 0;
@@ -483,6 +484,8 @@ module tb_issue;
                 recent_h[4*q] = 8'd0;
                 recent_d[4*q] = 12'd0;
             end
+            if (fc_valid && fc_ready)
+                updates_taken = updates_taken + 1;
             if (fc_valid && fc_ready && fc_type != 2'd3) begin
                 q = 3 * fc_vc + fc_type;
                 st = hist[5*q];
@@ -1117,6 +1120,35 @@ module tb_issue;
         end
         drain(200);
         wrr_table = 64'he4e4_e4e4_e4e4_e4e4;
+
+        $display("fc_ready held low by fc_hold");
+        core_reset;
+        fc_hold = 1'b1;
+        step(1);
+        checks = checks + 1;
+        if (fc_ready)
+            fail("fc_ready high one cycle after fc_hold");
+        t0 = updates_taken;
+        fc_valid = 1'b1;
+        fc_vc = 2'd1;
+        fc_type = 2'd2;
+        fc_hdr = 8'd0;
+        fc_data = 12'd0;
+        step(4);
+        checks = checks + 1;
+        if (updates_taken != t0)
+            fail("update taken while fc_hold is high");
+        alloc_now(2'd1, 2'd2, 1'b0, 1'b0, 16'd0, 8'd4, a);
+        step(1);
+        alloc_done;
+        fc_hold = 1'b0;
+        step(2);
+        fc_valid = 1'b0;
+        checks = checks + 1;
+        if (updates_taken != t0 + 1)
+            fail("held update not taken once fc_hold falls");
+        step(6);
+        expect_issued(a);
 
         $display("random traffic, %0d cycles", RANDOM_CYCLES);
         core_reset;

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Write side unit test: lint, simulate, and report PASS or FAIL
+# Write side unit test
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 

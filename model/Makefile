@@ -1,0 +1,5 @@
+# Protocol models
+
+.PHONY: all
+all:
+	./run.sh

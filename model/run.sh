@@ -1,0 +1,150 @@
+#!/bin/bash
+# Protocol model runs
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+out="$(dirname "$here")/build/model"
+threads=4
+limit=300
+mkdir -p "$out"
+
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL: $tool not found (apt package rumur, gcc, coreutils)"
+    exit 1
+  fi
+done
+
+passed=0
+failed=0
+summary=()
+
+# Write build/model/NAME.m from a model and sed edits; every edit must change
+# the text, so an edit that no longer matches fails instead of passing.
+derive() {
+  local name=$1 source=$2
+  shift 2
+  cp "$here/$source.m" "$out/$name.m"
+  local edit
+  for edit in "$@"; do
+    sed -i.before "$edit" "$out/$name.m"
+    if cmp -s "$out/$name.m.before" "$out/$name.m"; then
+      echo "FAIL: edit '$edit' matches nothing in $source.m"
+      exit 1
+    fi
+    rm -f "$out/$name.m.before"
+  done
+}
+
+# Generate, compile and run one model; expect is "pass" or the error text.
+# A model that must fail runs on one thread, so that its breadth-first search
+# reports the shortest trace.
+check() {
+  local name=$1 expect=$2
+  local log="$out/$name.log"
+  local threads=$threads
+  if [ "$expect" != pass ]; then
+    threads=1
+  fi
+  echo "model $name: expect ${expect}"
+  rumur --threads "$threads" --deadlock-detection off --colour off \
+    --set-capacity 1073741824 --output "$out/$name.c" "$out/$name.m"
+  cc -std=gnu11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+  local start=$SECONDS status=0
+  timeout "$limit" "$out/$name" >"$log" 2>&1 || status=$?
+  local wall=$((SECONDS - start))
+  local figures
+  figures=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in' "$log" | tr -s ' \t' ' ' || true)
+  local error
+  error=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//' || true)
+  local steps
+  steps=$(grep -cE '^(Rule|Startstate) .* fired\.$' "$log" || true)
+  local verdict
+  if [ "$status" -eq 124 ]; then
+    verdict="FAIL (over ${limit} s)"
+  elif [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
+      verdict=PASS
+    else
+      verdict="FAIL (${error:-exit $status})"
+    fi
+  elif [ "$status" -ne 0 ] && [[ "$error" == *"$expect"* ]]; then
+    verdict="PASS (caught after $((steps - 1)) steps)"
+  else
+    verdict="FAIL (expected '$expect', got '${error:-exit $status}')"
+  fi
+  echo "  ${figures:-no figures} ${threads} threads, ${wall} s wall; $verdict"
+  summary+=("$(printf '%-28s %s' "$name" "$verdict")")
+  if [[ "$verdict" == PASS* ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# message model, ordering attributes with three TLPs
+derive message_order egq_message
+check message_order pass
+
+# message model, admission and deadlock with four plain TLPs
+admission=('s/^  TLPS: 3;/  TLPS: 4;/' 's/^  ORDER_ATTRIBUTES: 1;/  ORDER_ATTRIBUTES: 0;/')
+derive message_admission egq_message "${admission[@]}"
+check message_admission pass
+
+# pipeline model
+derive pipeline egq_pipeline
+check pipeline pass
+
+# broken rules that each model must catch
+derive broken_ro_read egq_message \
+  's/^  if tlp\[t\]\.kind = COMPLETION & tlp\[t\]\.ro then$/  if tlp[t].ro then/'
+check broken_ro_read "ordering rule broken"
+
+derive broken_pool_threshold egq_message "${admission[@]}" \
+  's/pool_used_entries() + 2 <= POOL_ENTRIES & pool_used_lines() + 2 <= POOL_LINES;/pool_used_entries() + 1 <= POOL_ENTRIES \& pool_used_lines() + 1 <= POOL_LINES;/'
+check broken_pool_threshold "shared pool never over-committed"
+
+derive broken_no_reservation egq_message "${admission[@]}" \
+  's/^  return pool_ok | (used_entries\[v\]\[k\] = 0 & !accept\[v\]\[k\]);$/  return pool_ok;/'
+check broken_no_reservation "some TLP can move"
+
+derive broken_no_refund egq_message "${admission[@]}" \
+  '/^      refund(credit\[v\]\[k\]\.hdr, 1);$/d'
+check broken_no_refund "some TLP can move"
+
+derive broken_shared_infinite egq_message \
+  's/^    take_update(credit\[v\]\[k\]\.hdr, hdr_infinite ? 0 : RX_BUFFER);$/    take_update(credit[v][k].hdr, hdr_infinite | data_infinite ? 0 : RX_BUFFER);/'
+check broken_shared_infinite "header credit overrun"
+
+derive broken_line_not_taken egq_message \
+  '/^    line\[l\]\.held := true;$/d'
+check broken_line_not_taken "every entry and line held by exactly one TLP"
+
+derive broken_r1 egq_pipeline \
+  's/^        if valid\[j\] & !(issue & j = p) then$/        if valid[j] then/'
+check broken_r1 "queue without a head"
+
+derive broken_no_mask egq_pipeline \
+  's/^      ready_now\[i\] := (entry\[i\]\.ready & !(picked & pick = i))$/      ready_now[i] := entry[i].ready/'
+check broken_no_mask "two ready entries in one queue"
+
+derive broken_no_bypass egq_pipeline \
+  's/^                      | (entry\[i\]\.almost & picked & entry\[i\]\.blocker = pick);$/                      ;/'
+check broken_no_bypass "issue cycle lost"
+
+derive broken_one_credit_result egq_pipeline \
+  's/^          candidate\[entry\[i\]\.vc\]\[entry\[i\]\.kind\] := queue\[entry\[i\]\.vc\]\[entry\[i\]\.kind\]\.next_fits;$/          candidate[entry[i].vc][entry[i].kind] := queue[entry[i].vc][entry[i].kind].head_fits;/'
+check broken_one_credit_result "credits exceeded"
+
+derive broken_ido_any_id egq_pipeline \
+  's/^    return id = entry\[j\]\.id;$/    return false;/'
+check broken_ido_any_id "ordering rule broken"
+
+# a WRR table that gives VC 1 no slot, which the specification allows
+derive table_without_vc1 egq_pipeline 's/^  return s = 1 ? 1 : 0;$/  return 0;/'
+check table_without_vc1 "candidate left without an issue"
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/hazelwood_egq.toml
 
-.PHONY: help bench model lint ci signoff signoff-early signoff-function
+.PHONY: help bench model lint ci ci-function ci-flow ci-early signoff signoff-early signoff-function
 
 help:
 	@echo "targets: bench model lint synth floorplan place ci signoff-function signoff-early signoff"
@@ -30,11 +30,28 @@ model:
 include flow/flow.mk
 
 # sign-off runs
+CI_THREADS ?= 8
+CI_FUNCTION := lock,design,bench,mutants
+
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_THREADS) --out build/signoff/function
 
 signoff-early: build/flow/3_place.odb
-	signoff run $(CONFIG) --early build/flow/3_place.odb
+	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_THREADS) --out build/signoff/early
+
+# continuous integration: function, the flow through placement with its
+# checks, the floorplan targets (and a flipped macro that must fail them),
+# and the early sign-off run on the placed database
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_THREADS) --out build/signoff/ci-function
+
+ci-flow:
+	$(MAKE) place check_floorplan check_floorplan_bad FLOW_THREADS=$(CI_THREADS)
+
+ci-early: ci-flow
+	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
 
 signoff:
 	signoff run $(CONFIG)

@@ -159,7 +159,10 @@ A line transfers at an edge where ``xbar_valid`` and ``xbar_ready`` are high,
 and, for a header line (``xbar_sop`` high) of type 0 to 2, also
 ``xbar_accept[3 * xbar_vc + xbar_type]`` is high. The crossbar must hold a
 header line that does not transfer and may offer another queue's TLP in its
-place. A header line of type 3 needs only ``xbar_ready``. Once a header line
+place. It must not let such a header stop the other queues' TLPs: a posted
+request or completion of a queue whose ``xbar_accept`` bit is high must be
+offered even while a non-posted request waits for its own bit, since the
+port's freedom from deadlock rests on it. A header line of type 3 needs only ``xbar_ready``. Once a header line
 has transferred, the crossbar sends that TLP's remaining lines before any
 other header line, with bubbles allowed.
 
@@ -344,7 +347,10 @@ round-robin table: the first slot at or after the table pointer whose VC has
 a candidate wins, and the pointer moves to the slot after it. Within the VC,
 the type is picked round-robin among its candidates, starting after the type
 that the VC sent last. Fairness is not checked by the testbench beyond this:
-every queue that is a candidate in every cycle issues within 96 issues.
+every queue that is a candidate in every cycle issues within 96 issues,
+provided its VC has a slot in the table. A VC without a slot is never picked,
+so its TLPs stay queued (and the port never reaches idle) until a
+configuration write gives it one.
 
 The port issues into a four-entry queue ahead of the read pipeline, and
 stops issuing while that queue is full. A TLP that has issued holds its
@@ -530,7 +536,9 @@ Requests that meet
        gone, so it never waits for it
    * - back-to-back issue from one queue, or of a TLP whose only blocker has
        just issued
-     - issued in consecutive cycles, no cycle lost
+     - it is a candidate in the next cycle, so some TLP issues in every cycle
+       while candidates remain and the issue queue has room; the pick among
+       several candidates follows the WRR table and the type round-robin
    * - a credit update and an issue on one field in one cycle
      - both apply; the issue is judged against the older limit
    * - a credit refund and an issue on one field in one cycle

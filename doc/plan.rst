@@ -118,17 +118,28 @@ inside the same TLP, never a wrong line.
 The issue loop
 ~~~~~~~~~~~~~~
 
-Everything that decides an issue is registered the cycle before: each
-entry's ready bit (valid, head of its queue, not blocked), each entry's
-"ready once its one blocker issues" bit with that blocker's number, and for
-each queue whether its head fits the credits and whether its next entry fits
-once the head has gone. In the issue cycle the credit gate selects one of the
-two credit results per queue by the previous pick, the WRR table picks the
-VC, a round-robin picks the type, and the pick clears the winner's valid bit
-and matrix columns, adds its credits to the consumed counters and moves the
-table pointer. The pick is a one-hot over the entries and fans out to every
-entry through a buffer tree. The loop is about 30 gate levels and closes at
-the slow corner with LVT and SLVT cells within the 32% SLVT limit.
+Everything that decides an issue is registered the cycle before. For each
+queue the entry table registers whether its head may go (valid, oldest of its
+queue, no older posted request of its VC that it must wait for) and whether
+its next entry may go once the head has issued. Because a TLP's only possible
+blocker is the head of its own queue or of its VC's posted queue, this per-queue
+form covers every "ready once its one blocker issues" case. Per-queue
+registers hold the credit needs of each queue's head and next entry, and the
+credit unit registers, per queue, whether the head fits and whether the next
+entry fits once the head has gone (finding R12). The scheduler registers, for
+each pointer value that the pick can leave behind, the order in which the WRR
+table visits the VCs.
+
+In the issue cycle the credit gate selects one of the two credit results per
+queue by the previous pick, the registered VC order picks the VC, the type
+winner of every VC (chosen in parallel) is selected by it, and the pick clears
+the winner's valid bit and matrix columns, adds its credits to the consumed
+counters and selects the next registered VC order. A row loaded at allocation
+in the same cycle is loaded with the issued entry's bit already cleared, and
+an entry's ready bit is masked in the cycle after its own pick (finding R1).
+The pick is a one-hot over the entries and fans out to every entry through a
+buffer tree. At 32 entries the loop is 24 to 26 gate levels and closes at the
+slow corner after placement (``runs/place-first-close.rst``).
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -392,7 +392,7 @@ begin
   nullified := false;
 end;
 
--- crossbar offers its next header and holds it until it transfers. Posted
+-- The crossbar offers its next header and holds it until it transfers. Posted
 -- writes and completions carry one payload line, reads none. With ordering
 -- attributes, a read always has RO or IDO set, since a plain read must
 -- behave as one with RO. A field that cannot matter is left undefined.
@@ -417,7 +417,7 @@ ruleset v: vc_t; k: kind_t; mode: mode_t; id: id_t do
   end;
 end;
 
--- cycle without a header transfer. While no header is offered the accept
+-- Cycle without a header transfer. While no header is offered the accept
 -- bits cannot change a decision, so the model moves them only while one is.
 rule "cycle, no header"
   offer
@@ -640,3 +640,6 @@ invariant "shared pool never over-committed"
 
 invariant "some TLP can move while work remains"
   progress_possible();
+
+liveness "every TLP is consumed or nullified"
+  sent = TLPS & forall t: tag_t do tlp[t].phase = RETIRED end;

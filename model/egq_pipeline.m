@@ -18,7 +18,8 @@ type
   fifo_t: 0..FIFO_DEPTH-1;
   fill_t: 0..FIFO_DEPTH;
 
-  -- posted need 1 or 2, read, read with IDO, completion, with RO, with IDO
+  -- write needing 1 or 2 credits, read with or without IDO, completion
+  -- plain, with RO or with IDO
   variant_t: enum { WRITE, LONG_WRITE, READ, READ_IDO, COMPLETION_PLAIN,
                     COMPLETION_RO, COMPLETION_IDO };
 
@@ -255,13 +256,6 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
       end;
     end;
 
-    -- no lost cycle
-    for i: entry_t do
-      if entry[i].expected then
-        assert candidate[entry[i].vc][entry[i].kind] "issue cycle lost";
-      end;
-    end;
-
     -- WRR picks the VC and round-robin the type, unless the FIFO is full
     issue := false;
     if fill < FIFO_DEPTH then
@@ -284,6 +278,14 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
       assert issue | forall qv: vc_t do forall qk: kind_t do !candidate[qv][qk] end end
         "candidate left without an issue";
     end;
+
+    -- no lost cycle
+    for i: entry_t do
+      if entry[i].expected then
+        assert candidate[entry[i].vc][entry[i].kind] "issue cycle lost";
+      end;
+    end;
+
     if issue then
       assert entry[p].state = VALID "entry issued twice";
       assert entry[p].need <= queue[pv][pk].credit "credits exceeded";

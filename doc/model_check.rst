@@ -1,0 +1,442 @@
+Model checking of the ordering rules
+====================================
+
+The ordering, credit and admission rules of the interface specification are
+checked in two Murphi models before the scheduler RTL is trusted. The message
+model treats TLPs as messages between the crossbar, the port and the link
+partner. The pipeline model runs the scan and issue loop of the entry table
+cycle by cycle, as the design plan describes it under "The issue loop". Both
+are run by rumur, which visits every reachable state of a model, stops at the
+first state that breaks a check and prints the path that leads to it.
+
+Running the models
+------------------
+
+Run ``make model`` at the top of the repository. It runs ``model/run.sh``,
+which for each run writes the model into ``build/model/NAME.m`` with that
+run's changes, generates C with rumur, compiles it with ``cc -O2 -mcx16`` and
+runs it with four threads and a limit of 300 seconds. The verifier's output,
+with the trace of any failure, is in ``build/model/NAME.log``. The script
+prints one line per run and ends with ``N passed, M failed``. It exits with
+an error when a run fails, runs past the limit, or when one of its text
+changes no longer matches the model. The runs take about eight minutes
+together, most of it compiling, so they are not part of CI. You need the
+Debian package ``rumur`` and a C compiler.
+
+There are three kinds of run:
+
+- the models as they are, which must find no error;
+- copies with one rule deliberately broken, which must fail in a named
+  check, so that each check is shown to be able to fail;
+- copies that hold the design to a stronger reading of the interface
+  specification, whose counterexamples are listed under Findings.
+
+A run that must fail uses one thread, so that the breadth-first search
+reports the shortest trace.
+
+Message model
+-------------
+
+``model/egq_message.m`` follows TLPs from the crossbar to the link partner.
+The crossbar offers one header at a time and holds it until it transfers.
+Each cycle the port decides ``xbar_accept`` for the next cycle from its usage
+counters by the two rules of "Admission and xbar_accept", and takes at most
+one header. A header takes the lowest free entry and, with its payload line,
+the lowest free line, and gets its age and dependency rows. An entry issues
+when both rows are clear and its header and data credits fit, and passes
+through the issue FIFO to the link, where it is either received by the link
+partner or nullified. The link partner holds what it receives until it
+consumes it, and only then returns credit. Each header and data field has
+its own state: no update yet, finite with a limit and a consumed counter, or
+infinite after a zero limit in the first update. A nullified TLP returns its
+credits to the consumed counters at its last line.
+
+The link partner plays the deadlock case of finding R14 of the design
+review: it gives no non-posted credit, neither the first update nor a
+returned credit, while a posted request or completion of the same VC is
+offered by the crossbar or held by the port. It consumes posted requests and
+completions in any order at any time.
+
+The model is run at two sizes. ``message_order`` sends three TLPs with the
+ordering attributes: a posted request carries one of two ordering IDs, a read
+has RO or IDO set, and a completion is plain or has RO or IDO set. A plain
+read is left out, since it must behave as a read with RO. Three TLPs are
+enough for a read or completion behind two posted requests of different IDs,
+and for three TLPs of one queue, which fill the shared pool.
+``message_admission`` sends four plain TLPs, the smallest number that fills
+the pool with one queue and then needs another queue's reservation, which is
+the deadlock case of R14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - model
+     - design
+   * - VCs, types
+     - 2, 3
+     - 4, 3
+   * - ordering IDs
+     - 2
+     - 65,536
+   * - private reservation of each queue
+     - 1 entry, 1 line
+     - 1 entry, 8 lines
+   * - shared pool
+     - 2 entries, 2 lines
+     - ``HEADER_ENTRIES - 12`` entries, 32 lines
+   * - pool needed for the first admission rule
+     - 2 entries, 2 lines
+     - 2 entries, 16 lines
+   * - payload
+     - 1 line and 1 data credit for a posted request or completion, none
+       for a read
+     - 0 to 8 lines, 0 to 32 data credits
+   * - credit counters
+     - 2 bits, header and data
+     - 8 and 12 bits
+   * - receiver buffer of each queue
+     - 1 header and 1 data credit, or infinite
+     - as advertised
+   * - issue FIFO and read unit
+     - 1 place
+     - 4 places and the fetch stages
+
+The checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - Every queued or issued TLP holds exactly one entry, and one line if it
+       has a payload, and nothing else is held. The usage counters equal the
+       TLPs held in each queue, and the shared pool is never over-committed.
+   * - data
+     - At the link, the entry's header is a TLP that was issued, and its
+       payload line holds that TLP's tag.
+   * - order
+     - At the link, every earlier TLP of the VC still in the port is one that
+       this TLP may pass by the table of "Ordering", with RO exempting
+       completions only.
+   * - credits
+     - The receiver has room in every finite field for each TLP it gets, and
+       no TLP reaches it before its queue's first update.
+   * - deadlock
+     - While work remains, some TLP can move: the crossbar can offer a
+       header, the held header is accepted in this cycle or the next, an
+       entry can issue, the FIFO can send, the partner can consume, or a
+       first update can be sent.
+
+Every rule except the cycle without a header moves a TLP forward or sets up
+a credit field for good, and that cycle only changes accept bits, which the
+deadlock invariant looks at one cycle ahead. So a model that keeps the
+invariant can always reach the state in which every TLP has been consumed or
+nullified. The invariant calls the same functions as the rule guards, so a
+change to a guard changes the check with it. ``message_order`` also checks
+that state as a rumur liveness property, from every reachable state, and
+agrees. At four TLPs that check alone takes about three minutes, so
+``message_admission`` leaves it out and relies on the invariant.
+
+The message model leaves out:
+
+- two of the four VCs and the WRR table; any candidate may issue, which
+  covers every table and pointer, and the pipeline model checks the pick;
+- payloads of more than one line, crossbar bubbles and the read unit's wait
+  for written lines, since a payload line is written with its header; the
+  line counters therefore never refuse a header that the entry counters
+  accept;
+- malformed, early and late ended TLPs, configuration messages, poison of a
+  single line, resets, sleep and ``fc_ready``;
+- the delay of a credit update: the partner's new limit reaches the port in
+  the step in which it frees its buffer (the pipeline model has the delay);
+- infinite fields on posted and non-posted queues, and on both fields of one
+  queue at once; the logic is the same for every queue and field;
+- more than one nullified TLP in a run;
+- a first update before its queue holds a TLP, since it can change no
+  decision earlier.
+
+Pipeline model
+--------------
+
+``model/egq_pipeline.m`` has one rule for one clock cycle. Every value of a
+cycle is computed from the registers of that cycle and then written to the
+next state, as the flops do. An entry holds its state (free, valid, or issued
+and waiting in the FIFO), its queue, the posted request's ordering ID, the
+credits it needs, its age and dependency rows, the registered ready bit, and
+the registered "ready once its one blocker issues" bit with that blocker's
+number. A queue holds its available credit and the two registered credit
+results. In one cycle:
+
+#. An entry is ready if its registered ready bit is set and it was not picked
+   in the previous cycle, or if its one blocker was picked in the previous
+   cycle.
+#. A ready entry's queue is a candidate if its credit result passes. The
+   result is "the next entry fits once the head has issued" when the
+   previous pick was in the same queue, and "the head fits" otherwise.
+#. Unless the issue FIFO is full, the WRR table picks the VC (the first slot
+   at or after the pointer whose VC has a candidate) and a round-robin picks
+   the type, starting after the type that the VC sent last.
+#. The winner's valid bit and its columns in every row are cleared, its
+   credits are consumed, the pointer moves past its slot, and it enters the
+   FIFO.
+#. The scan registers, from the rows of this cycle, each entry's ready bit and
+   one-blocker bit and each queue's two credit results.
+#. A new entry, if the write unit allocates one, gets rows loaded from the
+   valid entries less this cycle's winner (finding R1).
+
+Between cycles, at a clock edge, the read unit may take the FIFO head and
+release its entry, but not in the cycle in which the entry was issued, since
+the FIFO head is registered. A queue with waiting entries may get a credit.
+The design takes one of each per cycle; the model allows more, which only
+adds behaviours. Releasing the entry as the read unit takes it is earlier
+than the design, which releases it once the header row has been read, so
+entries are reused as early as possible.
+
+The entries are one of seven variants: a write needing one or two credits, a
+read with or without IDO, and a completion plain, with RO or with IDO, each
+with one of two ordering IDs. RO and IDO only shape the dependency row built
+at allocation, so the entry does not keep them. Each queue has one credit
+field of 0 to 2 credits. While a queue has no valid entry its credit cannot
+change a decision, so the model forgets it and takes any value from 0 to 2
+when an entry next arrives, which covers every history of updates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - model
+     - design
+   * - entries
+     - 3
+     - ``HEADER_ENTRIES``, 32
+   * - VCs, types
+     - 2, 3
+     - 4, 3
+   * - WRR table
+     - 3 slots: VC 0, VC 1, VC 0
+     - 32 slots
+   * - issue FIFO
+     - 2 places
+     - 4 places
+   * - credits of a queue
+     - one field, 0 to 2; a TLP needs 1 or 2
+     - header and data fields
+
+With three entries and a FIFO of two places, an entry can wait behind a full
+FIFO, and a read or completion can wait for two posted requests of different
+IDs.
+
+The checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - Only a valid entry issues, no free entry has a ready bit, at most one
+       entry of a queue is ready, every queue with a valid entry has a head,
+       the FIFO holds exactly the issued entries once each, and the read unit
+       takes only issued entries.
+   * - order
+     - A reference kept apart from the matrices records, for each entry, the
+       entries still waiting when it arrived that it may not pass by the
+       table of "Ordering". An entry that issues with any of them still
+       waiting fails.
+   * - credits
+     - An entry issues only when its queue has the credit for it.
+   * - no lost cycle
+     - An entry that is valid in cycle t, whose every entry it may not pass
+       has issued by the end of t, and whose credits sufficed in t after t's
+       issue, is a candidate in cycle t+1. This covers the next entry of the
+       same queue and an entry whose only blocker has just issued.
+   * - deadlock
+     - A candidate is issued unless the FIFO is full.
+
+Deadlock freedom follows from the last two checks. From any state the
+environment can stop allocating, empty the FIFO and give every queue its
+credit. The oldest valid entry of a VC then waits for nothing, so it is a
+candidate two cycles later and is issued, and the port drains. Rumur's own
+liveness check does not finish within the limit at this size.
+
+The pipeline model leaves out:
+
+- the fourth entry; at four entries the run does not finish within the
+  limit;
+- separate header and data fields, infinite fields, the state before the
+  first update and refunds, which are in the message model; a refund and an
+  update both raise the credit of a queue, so they are one event here;
+- the read unit beyond the FIFO head;
+- relaxed ordering on a read, which the message model covers;
+- the RTL's own form of the loop. The model keeps a per-entry "ready once its
+  one blocker issues" bit and a per-entry credit result, while the RTL
+  registers these per queue (head and next entry of each queue) and registers
+  the WRR order for each pick it can make. The two are argued to issue in the
+  same cycles, because an entry's only possible blocker is the head of its
+  own queue or of its VC's posted queue, but the model does not check the
+  RTL.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - seconds
+   * - ``message_order``
+     - 570,855
+     - 1,720,883
+     - 43
+   * - ``message_admission``
+     - 2,698,886
+     - 8,249,557
+     - 64
+   * - ``pipeline``
+     - 1,643,829
+     - 10,127,245
+     - 98
+
+The seconds are the verifier's own, with four threads on a shared machine,
+and include the liveness check of ``message_order``. No model found an error
+in the rules of the interface specification. A run of the pipeline model at
+four entries, made by hand, was stopped after 17 million states and 1,270
+seconds, with no error in the states it had reached.
+
+Broken rules
+------------
+
+Each run below changes one line of a model. A step is one rule, so in the
+pipeline model most steps are clock cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - caught by
+     - steps
+     - trace
+   * - ``broken_ro_read``
+     - RO exempts a read from a posted request (R5)
+     - order
+     - 12
+     - A read with RO, a posted request and a second read with RO in one VC.
+       The first read is sent and nullified, which returns its credit, and
+       the second is issued ahead of the posted request, whose queue has had
+       no credit update yet.
+   * - ``broken_pool_threshold``
+     - the first admission rule needs one free pool entry and line
+     - ownership (pool)
+     - 9
+     - Four posted requests of one queue. The fourth is accepted while the
+       third transfers, and the pool is over-committed.
+   * - ``broken_no_reservation``
+     - no second admission rule
+     - deadlock
+     - 7
+     - Two reads fill the reservation and part of the pool, so no queue is
+       accepted. The crossbar holds a posted request, and the partner gives
+       no read credit until it gets one (R14).
+   * - ``broken_no_refund``
+     - a nullified TLP keeps its header credit
+     - deadlock
+     - 11
+     - Three posted requests of one queue, a fourth offered. The first is
+       nullified, and its queue never gets credit again (R16).
+   * - ``broken_shared_infinite``
+     - a zero data limit makes the header field infinite too
+     - credits
+     - 10
+     - Two completions of one queue, first update with finite header and
+       infinite data. Both are sent against one header credit (R19).
+   * - ``broken_line_not_taken``
+     - allocation does not mark the line taken
+     - ownership
+     - 3
+     - The first posted request's line is not held.
+   * - ``broken_r1``
+     - a row loaded in the cycle of an issue keeps the winner's bit
+     - ownership (queue head)
+     - 4
+     - Two writes of one queue. The second is allocated in the cycle in
+       which the first issues, keeps its bit, and the queue has no head (R1).
+   * - ``broken_no_mask``
+     - no mask of the ready bit in the cycle after its own pick
+     - ownership (one ready entry a queue)
+     - 4
+     - Two writes of one queue. In the cycle after the first issues, its
+       stale ready bit and the second's one-blocker bit are both set.
+   * - ``broken_no_bypass``
+     - no "ready once its one blocker issues" bit
+     - no lost cycle
+     - 4
+     - A write, then a read in its VC. The read is not a candidate in the
+       cycle after the write issues.
+   * - ``broken_one_credit_result``
+     - the credit gate always takes the head's result
+     - credits
+     - 4
+     - Two writes of one queue with one credit. The second issues in the
+       cycle after the first on the head's result, with no credit left.
+   * - ``broken_ido_any_id``
+     - IDO exempts a request whatever its ordering ID
+     - order
+     - 4
+     - A write without credit and a read with IDO and the same ID. The read
+       issues first.
+
+Each trace is a short sequence that a design with that fault fails, so the
+ordering and credit runs of the testbench should contain every one of them.
+
+Findings
+--------
+
+Each finding has its counterexample run where there is one, the decision
+for the interface specification, and the case it gives the testbench.
+
+A VC without a WRR slot is never picked
+  ``table_without_vc1`` (3 steps): with a table that gives VC 1 no slot, a
+  posted request of VC 1 is a candidate and is never issued. The interface
+  specification allows any table and does not say what happens then.
+  Decision: a VC with no slot is never picked. Its TLPs stay queued, so the
+  port is not idle and a sleep request waits. The bound of 96 issues holds
+  for queues whose VC has a slot. Testbench case: a table without VC 3, a
+  posted request on VC 0 and one on VC 3; the first is sent, and the second
+  is held until a configuration write gives VC 3 a slot.
+
+Back-to-back issue promises a candidate, not an issue
+  ``consecutive_issue`` (6 steps): under "Requests that meet", a TLP whose
+  only blocker has just issued is issued in the next cycle. A write without
+  credit, then a read and a completion of the same VC with credit, then the
+  write's credit: the write issues, both others are candidates in the next
+  cycle, and only the read can issue. Decision: such a TLP is a candidate in
+  the next cycle, so a TLP issues in that cycle unless the issue FIFO is
+  full, and the WRR table and the type round-robin decide which. Testbench
+  case: this sequence with one-line TLPs, the write's credit given last; the
+  three leave on consecutive link cycles, write, read, completion.
+
+The crossbar must not hold a posted request behind a refused header
+  The model's crossbar offers one header and holds it until it transfers,
+  and the link partner withholds non-posted credit while a posted request or
+  completion of the VC is offered or in the port. If the crossbar instead
+  held a refused read while a posted request waited behind it inside the
+  crossbar, the partner would never get the posted request, never return
+  read credit, and nothing would move, whatever the port does. The
+  interface specification says that the crossbar may offer another queue's
+  TLP. Decision: the crossbar must not make a posted request or completion
+  wait for a header whose ``xbar_accept`` bit is low. This is an integration
+  rule, and the testbench crossbar switches to an accepted queue in the R14
+  case.
+
+Issued and not yet started
+  The interface specification limits the TLPs issued and not yet started on
+  the link to four. The issue FIFO holds four, and the read unit holds more
+  in its fetch and align stages, so the limit holds only for the FIFO. The
+  pipeline model ends at the FIFO head. Decision: the limit of four applies
+  to the issue FIFO. The difference is not visible at the ports, so there is
+  no testbench case.

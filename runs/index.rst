@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS (ps, SS)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``synth-entry-count.rst`` (48, 40, 32 entries)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 12,761 / 11,320 / 10,322
+   * - ``place-first-close.rst``, first RTL, 48 entries
+     - placement
+     - -597.6
+     - -2,132,701
+     - +21.3 (ideal)
+     -
+     -
+     - 13,699 synthesized
+   * - ``place-first-close.rst``, WRR order registered, 48 entries
+     - placement
+     - -130.1
+     - -951.8
+     - +20.8 (ideal)
+     -
+     -
+     -
+   * - ``place-first-close.rst``, 32 entries
+     - placement
+     - +0.1
+     - 0
+     - +20.8 (ideal)
+     -
+     -
+     - 8,335 cells + 3,230 macros

@@ -21,14 +21,14 @@ foreach net {VDD VSS} {
 }
 
 # Walk the bump map over the die; bumps alternate VDD and VSS like a checkerboard.
-# Each pad whose 16 um square lies on the die feeds its rail's straps under it, at points every few microns along each strap.
+# Each bump whose centre lies on the die feeds its rail's straps under its 16 um pad, at points every few microns along each strap.
 lassign $bump_first first_x first_y
 set half [expr {$bump_pad / 2}]
 set points(VDD) {}
 set points(VSS) {}
 set bumps 0
-for {set i 0} {$first_x + $i * $bump_pitch + $half <= $die_x1} {incr i} {
-    for {set j 0} {$first_y + $j * $bump_pitch + $half <= $die_y1} {incr j} {
+for {set i 0} {$first_x + $i * $bump_pitch <= $die_x1} {incr i} {
+    for {set j 0} {$first_y + $j * $bump_pitch <= $die_y1} {incr j} {
         set x [expr {$first_x + $i * $bump_pitch}]
         set y [expr {$first_y + $j * $bump_pitch}]
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
@@ -51,7 +51,7 @@ for {set i 0} {$first_x + $i * $bump_pitch + $half <= $die_x1} {incr i} {
     }
 }
 if {!$bumps} {
-    error "no bump pad fits on the die"
+    error "no bump lies on the die"
 }
 
 # Write the fragment of the sign-off configuration

@@ -1,4 +1,4 @@
-# Flow stage helpers
+# Flow stage procedures
 source [file join [file dirname [info script]] settings.tcl]
 
 set out $::env(FLOW_OUT)

@@ -125,7 +125,10 @@ module egq_write #(
   wire [11:0]  header_hit;
   wire [11:0]  done_hot;
   reg  [3:0]   private_left;
+  reg  [5:0]   lines_selected;
   reg  [5:0]   done_pool_lines;
+  wire [5:0]   header_queue_lines;
+  wire [3:0]   give_lines_same;
   wire         take_entry;
   wire [3:0]   take_lines;
   wire         same_queue;
@@ -366,9 +369,11 @@ module egq_write #(
 
   always @(*) begin
     private_left = 4'd0;
+    lines_selected = 6'd0;
     done_pool_lines = 6'd0;
     for (q = 0; q < 12; q = q + 1) begin
       private_left = private_left | (private_lines_left[4 * q +: 4] & {4{queue_hot[q]}});
+      lines_selected = lines_selected | (lines_held[6 * q +: 6] & {6{queue_hot[q]}});
       done_pool_lines = done_pool_lines | (pool_lines_used[6 * q +: 6] & {6{done_hot[q]}});
     end
   end
@@ -390,13 +395,15 @@ module egq_write #(
   end
 
   // Size the finished TLP's return
-  // A header of the same queue in the same cycle is counted first.
+  // A header of the same queue in the same cycle is counted first, so the pool share is taken after it.
   assign same_queue = |(queue_hot & done_hot);
   assign give_entry_none = |(done_hot & queue_shared);
   assign give_entry_header = give_entry_none | same_queue;
   assign give_lines_none = ({2'd0, done_lines} < done_pool_lines) ? done_lines : done_pool_lines[3:0];
-  assign done_pool_lines_header = done_pool_lines + (same_queue ? {2'd0, take_lines} : 6'd0);
-  assign give_lines_header = ({2'd0, done_lines} < done_pool_lines_header) ? done_lines : done_pool_lines_header[3:0];
+  assign header_queue_lines = lines_selected + {2'd0, header_lines};
+  assign done_pool_lines_header = (header_queue_lines > 6'd8) ? (header_queue_lines - 6'd8) : 6'd0;
+  assign give_lines_same = ({2'd0, done_lines} < done_pool_lines_header) ? done_lines : done_pool_lines_header[3:0];
+  assign give_lines_header = same_queue ? give_lines_same : give_lines_none;
 
   // Update the pool in one sum
   assign give_entry = done_valid & (alloc_valid ? give_entry_header : give_entry_none);

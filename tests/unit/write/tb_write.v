@@ -738,6 +738,28 @@ module tb_write;
     end
   end
 
+  // Return a TLP's entry and lines, leaving done to the caller
+  task release_tlp;
+    input integer index;
+    integer n;
+    reg [6:0] line;
+    begin
+      rel_entry_valid = 1'b1;
+      rel_entry = alloc_entry_log[index];
+      @(negedge clk);
+      rel_entry_valid = 1'b0;
+      line = alloc_first_log[index];
+      for (n = 0; n < (alloc_dwords_log[index] + 15) / 16; n = n + 1) begin
+        look(line);
+        release_valid = 1'b1;
+        release_line = line;
+        @(negedge clk);
+        release_valid = 1'b0;
+        line = look_next;
+      end
+    end
+  endtask
+
   // Walk a chain and compare its marks
   task check_line;
     input [6:0] line;
@@ -1064,6 +1086,23 @@ module tb_write;
     read_payload_line(alloc_first_log[alloc_before]);
     expect(payload_corrected == 8'd0 && payload_uncorrectable == 8'd0, "payload of that TLP clean");
 
+    // A payload injection leaves the header alone, and a header injection the payload
+    send_tlp(2'd0, 2'd0, config_header(8'h05, {1'b1, 4'd0, 3'd0, 1'b0, 1'b0, 7'd0, 7'd9}), 0, 0);
+    alloc_before = alloc_count;
+    header = make_header(3'b011, 5'b00000, 10'd16, 1'b0, 1'b0, 16'h0013, 8'h00, 16'h0000, 32'h0);
+    send_tlp(2'd1, 2'd0, header, 1, 1);
+    settle;
+    check_header_row(alloc_entry_log[alloc_before], header, 8'd16, alloc_first_log[alloc_before]);
+    read_payload_line(alloc_first_log[alloc_before]);
+    expect(payload_corrected == 8'b0000_0001 && payload_fixed[0] == sent_lines[1][63:0], "payload codeword 0 flipped, header clean");
+    send_tlp(2'd0, 2'd0, config_header(8'h05, {1'b1, 4'd0, 3'd0, 1'b1, 1'b0, 7'd0, 7'd9}), 0, 0);
+    alloc_before = alloc_count;
+    send_tlp(2'd1, 2'd0, header, 1, 1);
+    settle;
+    read_header_row(alloc_entry_log[alloc_before]);
+    expect(header_corrected == 3'b001 && header_fixed[0] == header[63:0], "header codeword 0 flipped");
+    check_payload_line(alloc_first_log[alloc_before], sent_lines[1]);
+
     // Arm then disarm
     send_tlp(2'd0, 2'd0, config_header(8'h05, {1'b1, 4'd0, 3'd0, 1'b0, 1'b0, 7'd0, 7'd1}), 0, 0);
     send_tlp(2'd0, 2'd0, config_header(8'h05, {1'b0, 4'd0, 3'd0, 1'b0, 1'b0, 7'd0, 7'd1}), 0, 0);
@@ -1146,6 +1185,64 @@ module tb_write;
     $display("  %0d pool-limited cycles, %0d of them short of entries", pool_limited_cycles, entry_limited_cycles);
     drain_enable = 1'b0;
 
+    // A TLP finishes in the cycle a header of its own queue is counted
+    begin_scenario("done and header of one queue in one cycle");
+    header = make_header(3'b011, 5'b00000, 10'd128, 1'b0, 1'b0, 16'h0030, 8'h00, 16'h0000, 32'h0);
+    send_tlp(2'd2, 2'd1, header, 8, 8);
+    settle;
+    release_tlp(alloc_before);
+    offer(1'b1, 1'b0, 2'd2, 2'd1, {384'd0, header});
+    done_valid = 1'b1;
+    done_queue = 4'd7;
+    done_lines = 4'd8;
+    @(negedge clk);
+    done_valid = 1'b0;
+    for (i = 1; i <= 8; i = i + 1) begin
+      offer(1'b0, i == 8, 2'd2, 2'd1, random_line(i));
+    end
+    settle;
+    expect(write.pool_lines_free == 6'd32 && write.pool_entries_free == ENTRIES - 12, "second TLP takes over the reservation, pool untouched");
+    release_tlp(alloc_before + 1);
+    done_valid = 1'b1;
+    @(negedge clk);
+    done_valid = 1'b0;
+    idle(2);
+    expect(!write.queue_held[7], "queue 7 empty again");
+    alloc_before = alloc_count;
+
+    header = make_header(3'b011, 5'b00000, 10'd128, 1'b0, 1'b0, 16'h0030, 8'h00, 16'h0000, 32'h0);
+    send_tlp(2'd1, 2'd2, header, 8, 8);
+    settle;
+    expect(alloc_count == alloc_before + 1, "first TLP admitted");
+    release_tlp(alloc_before);
+    send_tlp(2'd1, 2'd2, header, 8, 8);
+    settle;
+    expect(alloc_count == alloc_before + 2, "second TLP admitted");
+    release_tlp(alloc_before + 1);
+    offer(1'b1, 1'b0, 2'd1, 2'd2, {384'd0, header});
+    done_valid = 1'b1;
+    done_queue = 4'd5;
+    done_lines = 4'd8;
+    @(negedge clk);
+    done_valid = 1'b0;
+    for (i = 1; i <= 8; i = i + 1) begin
+      offer(1'b0, i == 8, 2'd1, 2'd2, random_line(i));
+    end
+    settle;
+    expect(write.pool_lines_free == 6'd32 - 6'd8 && write.pool_entries_free == ENTRIES - 12 - 1, "pool holds the third TLP beyond the reservation");
+    done_valid = 1'b1;
+    @(negedge clk);
+    done_valid = 1'b0;
+    idle(2);
+    expect(write.pool_lines_free == 6'd32 && write.pool_entries_free == ENTRIES - 12, "pool back to full");
+    release_tlp(alloc_before + 2);
+    done_valid = 1'b1;
+    @(negedge clk);
+    done_valid = 1'b0;
+    idle(2);
+    expect(xbar_accept == 12'hFFF && !write.queue_held[5], "queue 5 empty again");
+    expect(model_mismatches == 0, "xbar_accept matches the rule");
+
     // Reset in mid-traffic, and a header in the first cycle after it
     begin_scenario("core reset in mid-traffic");
     send_tlp(2'd0, 2'd0, config_header(8'h04, 24'h0000C8), 0, 0);
@@ -1178,6 +1275,23 @@ module tb_write;
     idle(250);
     expect(aon_threshold == 16'd64 && idle_threshold == 16'd64, "reset threshold resent to the always-on side");
     expect(wrr_table == {4{16'hE4E4}}, "WRR table back to its reset value");
+
+    // Reset briefly with request and acknowledge both high
+    // The request falls only for the reset and the settling cycles, which the always-on side may miss.
+    begin_scenario("short core reset with request and acknowledge high");
+    send_tlp(2'd0, 2'd0, config_header(8'h04, 24'h0000C8), 0, 0);
+    idle(250);
+    if (!threshold_req) begin
+      send_tlp(2'd0, 2'd0, config_header(8'h04, 24'h00012C), 0, 0);
+      idle(250);
+    end
+    expect(threshold_req && threshold_ack && aon_threshold != 16'd64, "request and acknowledge high, threshold not 64");
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    idle(250);
+    expect(aon_threshold == 16'd64, "reset threshold resent after a short reset");
 
     // Reset again with request and acknowledge both low, so that only the resend after reset delivers 64
     begin_scenario("core reset with request and acknowledge low");

@@ -44,3 +44,11 @@ Runs
      -
      -
      - 8,335 cells + 3,230 macros
+   * - ``place-first-close.rst``, commit bab6e9a
+     - placement
+     - -38.3
+     - -155.0
+     - +20.8 (ideal)
+     -
+     -
+     - 8,360 cells + 3,230 macros

@@ -34,6 +34,12 @@ to six threads, timed at SS with the scan flops and clock gates in, 5% OCV,
      - +0.1 ps
      - 0
      - +20.8 ps
+   * - write side's pool path shortened (commit bab6e9a)
+     - 32
+     - 57,320
+     - -38.3 ps
+     - -155.0 ps
+     - +20.8 ps
 
 The first run missed by 598 ps in the issue loop::
 
@@ -64,13 +70,37 @@ path is shorter and the placement closes::
      0.1     26   1188.5  sched.last_queue[9]$_SDFF_PN0_/QN -> sched.fifo_data[10]$_SDFFE_PN0P_/D
      0.7     24   1170.5  sched.last_queue[0]$_SDFF_PN0_/QN -> entry_table.dep[775]$_DFFE_PP_/D
 
-Floorplan and placement figures of the last run: die 182.682 x 114.210 um
-(1.600:1), core 178.362 x 109.890 um, 53.0% utilization at floorplan, 59.0%
-after placement and repair, 56,996 cells (taps aside), 8,335 um2 of cells,
-SLVT 5.39% of standard cells, 9,266 scan flops swapped, 310 clock gates with
-their test enable on ``scan_en``, ``check_placement`` clean and every cell
-within 30 um of a tap. The density map (``place-first-close-density.png``, 4 um bins, from
-``3_place_density.csv``) gives these local densities outside the macros:
+The last row is the run on the RTL of commit ``bab6e9a``, made
+with ``make place check_floorplan check_floorplan_bad`` at six threads into a
+folder of its own. Its write-side change moved the synthesis by a few cells
+and left the "next entry fits" scan path 38 ps short::
+
+   worst setup slack after design repair -315.1 ps, total negative slack -70686.7 ps
+   worst setup slack -38.3 ps
+   total negative slack -155.0 ps
+   worst hold slack 20.8 ps
+   -38.3     32   1210.6  entry_table.age[978]$_DFFE_PP_/QN -> credit.credit_next_ok[7]$_SDFF_PN0_/D
+     0.8     25   1187.8  sched.last_queue[3]$_SDFF_PN0_/QN -> sched.fifo_data[8]$_SDFFE_PN0P_/D
+
+That path is the age scan that finds a queue's next entry, its 32-way select
+of the entry's length, and two 12-bit subtractions into the registered credit
+result. It is within the target for this stage (about 5% of the period, -62
+ps) and is not in the issue loop, which meets with 0.8 ps. The cheap fix, to
+be made before the clock tree, is to register the refilled next entry's
+credit need a cycle before the compare.
+
+Floorplan and placement figures of that run: die 182.790 x 114.210 um
+(1.600:1), core 178.470 x 109.890 um, 53.0% utilization at floorplan, 59.1%
+after placement and repair, 52,690 synthesized cells, 57,320 placed standard
+cells (taps aside) with 8,360 um2 of cells and 3,230 um2 of macros, SLVT
+8.1% synthesized and 5.2% placed, 9,266 scan flops swapped, 310 clock gates
+with their test enable on ``scan_en``, ``check_placement`` clean and every
+cell within 30 um of a tap. The floorplan check passed all its items, and
+its flipped-macro case failed it as it must.
+
+The density map of the last run (``place-first-close-density.png``, 4 um
+bins, from ``3_place_density.csv``) gives these local densities outside the
+macros:
 
 .. list-table::
    :header-rows: 1
@@ -80,16 +110,16 @@ within 30 um of a tap. The density map (``place-first-close-density.png``, 4 um 
      - 90th percentile
      - highest bin
    * - north strip (write control, line allocator)
-     - 60.5%
+     - 60.0%
      - 70.4%
      - 99.6%
    * - south strip (read control, credits)
-     - 62.0%
-     - 67.4%
+     - 62.2%
+     - 67.7%
      - 99.6%
    * - column between band and header macros (entry table, scheduler)
-     - 60.0%
-     - 67.5%
+     - 58.6%
+     - 64.3%
      - 97.8%
 
 The regions fit, so finding R11's arrangement stands, but they average at the

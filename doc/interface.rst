@@ -396,7 +396,7 @@ Configuration
 A configuration message is a posted TLP (``xbar_type`` 0) whose header has
 Fmt 001, Type 10100 (message, local and terminate at receiver), Message Code
 0x7E (vendor-defined Type 0) and the Vendor ID of the ``CONFIG_VENDOR_ID``
-parameter, and is one line long. The port consumes it, so it never reaches a
+parameter (set at integration, 0x0000 by default), and is one line long. The port consumes it, so it never reaches a
 queue or the link. Every other message, vendor-defined or not, is ordinary
 posted traffic. A configuration message without ``xbar_eop`` on its header
 line is still applied, and its later lines up to ``xbar_eop`` are discarded
@@ -430,7 +430,8 @@ Writes to other addresses are ignored.
 ``ECC_INJECT`` fields: bits 6:0 first bit (0 to 71 of the codeword), bits 13:7
 second bit, bit 14 flips the second bit too, bit 15 target (0 payload, 1
 header), bits 18:16 codeword (payload 0 to 7 within the line, header 0 to 2),
-bit 23 arm. A write with bit 23 set arms the injection, and a write with bit
+bit 23 arm. When bit 14 is set and both bit numbers are equal, that bit is
+flipped once. A write with bit 23 set arms the injection, and a write with bit
 23 clear disarms it. Armed, it flips the chosen bits of the chosen codeword
 in the next payload line (or header entry) written after the message, and
 then disarms. For a header, codewords 0 and 1 hold header bytes 0 to 7 and 8
@@ -445,7 +446,9 @@ threshold reaches the always-on side within 16 ``aon_clk`` cycles.
 Memory protection
 -----------------
 
-Payload and header entries are stored as (72,64) SEC-DED codewords, 8 check
+Payload and header entries are stored as (72,64) SEC-DED codewords. Payload
+codeword ``k`` (0 to 7) holds line bytes ``8k`` to ``8k+7``, that is line bits
+``64k+63:64k``, 8 check
 bits per 64-bit word, the code described for memory words in *DREAM: Dynamic
 eRror compEnsation And Masking*, Section V. The port uses the Hsiao form of
 that code. Codeword bits 63:0 are the data and 71:64 the check bits. Data
@@ -461,7 +464,8 @@ uncorrectable.
   corrected. Errors read in one cycle give one pulse.
 - An uncorrectable error in a payload line pulses ``err_ecc_uncorrectable``
   and poisons the TLP from the first output line that holds that line's
-  bytes.
+  bytes. The bytes of the failing codeword are sent as read, and are not
+  specified.
 - An uncorrectable error in a header entry, or a line pointer or count that
   disagrees with the port's own copy, pulses ``err_ecc_uncorrectable`` and
   poisons every line of the TLP. The TLP is still sent with the number of
@@ -471,11 +475,16 @@ Idle and sleep
 --------------
 
 The core is *idle* when it holds no TLP and has none in flight: no entry
-held, nothing issued and unsent, no header line in the input stage and
-``link_valid`` low. The always-on side counts ``aon_clk`` cycles during which
+held, nothing issued and unsent, no header line in the input stage,
+``link_valid`` low, and no credit update or refund being applied. The always-on side counts ``aon_clk`` cycles during which
 the synchronized idle status has been high, and raises ``pm_idle`` when the
 count reaches ``IDLE_THRESHOLD``. ``pm_idle`` falls within four ``aon_clk``
-cycles after the core stops being idle.
+cycles after the core stops being idle for at least two ``aon_clk`` cycles.
+The idle status crosses through a two-flop synchronizer with no pulse
+stretching, so a burst of activity shorter than one ``aon_clk`` cycle (a lone
+configuration message, say) may leave ``pm_idle`` high. ``pm_idle`` is advice
+to the power manager, and the sleep handshake below still drains the core
+before ``pm_sleep_ack`` rises.
 
 The sleep handshake is four-phase:
 
@@ -515,7 +524,8 @@ port busy during the reset, so ``pm_idle`` falls, and it receives the reset
 value of ``IDLE_THRESHOLD`` again.
 
 Always-on reset (``aon_rst_n`` low) clears the idle count and the handshake.
-``pm_idle`` and ``pm_sleep_ack`` are low during it, and the core, which then
+``pm_idle`` and ``pm_sleep_ack`` are low from the first ``aon_clk`` edge after
+``aon_rst_n`` falls until the reset ends, and the core, which then
 sees no sleep request, keeps running. After it the always-on side takes the
 idle threshold from the core again.
 

@@ -10,27 +10,30 @@ in ASAP7 at 800 MHz, with about 52,000 standard cells and twelve macros.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed database of the run in `runs/place-first-close.rst`:
-the payload macros in mirrored pairs across the middle, bank 0 at the east end,
-the header macros flush with the east edge.
+The picture is the placed database of commit `bab6e9a`
+(`runs/place-first-close.rst`): the payload macros in mirrored pairs across
+the middle with bank 0 at the east end, the header macros flush with the east
+edge, crossbar pins on the north edge and link pins on the south edge.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL and scripts of commit
-`FIGURE_COMMIT`. The design is **not signed off**: the flow stops at
-placement, and the clock tree, routing, GDS and the full sign-off run are open.
+The figures come from the runs named, on the RTL of commit `bab6e9a`. The
+design is **not signed off**: the flow stops at placement, and scan
+stitching, the clock tree, routing, GDS and the full sign-off run are open.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| clock | 800 MHz at SS, 38 ps setup uncertainty, 5% OCV | placed worst setup slack +0.1 ps (ideal clocks, scan flops and clock gates in) | `runs/place-first-close.rst` |
-| cells | about 50,000 (`HEADER_ENTRIES` 32 to 64) | 52,482 at `HEADER_ENTRIES` = 32 | `runs/synth-entry-count.rst` |
-| die | 1.6:1, 53% utilization | 182.682 x 114.210 um, 53.0% at floorplan, 59.0% placed | `runs/place-first-close.rst` |
-| Vt mix | SLVT at most 32% | 7.9% synthesized, 5.4% placed | `runs/place-first-close.rst` |
-| clock gating | at least 92% of flops behind a gate | 99.3% of flops clocked by a gate, synthesized | `runs/place-first-close.rst` |
-| throughput | 50 GB/s each way (`bench_ingress_gbps`, `bench_egress_gbps`) | 51.2 and 51.2 GB/s | `test=full_load` |
+| clock at SS, 38 ps uncertainty, 5% OCV | 800 MHz; placed slack no worse than -62 ps at this stage | worst setup slack -38.3 ps, TNS -155 ps, ideal clocks, scan flops and clock gates in | `runs/place-first-close.rst` |
+| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 52,690 synthesized, 57,320 placed | `runs/synth-entry-count.rst`, `runs/place-first-close.rst` |
+| outline | 1.6:1, 53% utilization | 182.790 x 114.210 um die, 53.0% at floorplan, 59.1% placed | `runs/place-first-close.rst` |
+| Vt mix | SLVT at most 32% of standard cells | 8.1% synthesized, 5.2% placed | `runs/place-first-close.rst` |
+| clock gating | at least 92% of flops behind a gate | 99.3% (9,216 of 9,280), from the scan swap report | `runs/place-first-close.rst` |
+| throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, `signoff --only bench` |
 | cut-through latency | at most 9 cycles | 7 cycles, from idle and awake | `test=latency` |
-| skew | 80 ps on `clk` | open: no clock tree yet | |
-| idle power | at most 15% of full load | open: needs the final netlist | |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff --only coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS_RESULT | `signoff --only mutants` |
+| skew | 80 ps over every `clk` sink | open: no clock tree yet | |
+| idle power | at most 15% of full-load standard-cell power | open: needs the final netlist | |
 | partial-load power | at most 40% of full load | open | |
 | IR drop | 2.4% at the workload's power | open: needs the routed database | |
 | no SRAM access when idle | none in `test=idle` | open: gate-level check not written | |
@@ -44,10 +47,29 @@ testbench with its reference model (twelve runs, all passing), the functional
 and shift-mode constraints, and the flow through synthesis, floorplan, scan
 flop swap, power grid and placement, with the floorplan check.
 
-Open, each listed in `signoff/pending`: scan stitching, the clock tree,
-routing, GDS, the full sign-off run in both modes, coverage, the power and IR
-measurements and the project's own gate-level checks. See `runs/` for every
-run that decided something.
+Open, each listed in `signoff/pending` with its reason: scan stitching, the
+clock tree, routing, GDS, the full sign-off run in both modes, the power and
+IR measurements, and the project's own scripts for skew, Vt mix, clock
+gating, idle SRAM accesses, the four-state reset simulation and the scan
+shift. Known weaknesses are listed below. `runs/` keeps every run that
+decided something.
+
+## Known weaknesses
+
+- The "next entry fits" credit scan misses setup by 38 ps after placement.
+  It is outside the issue loop and is to be shortened in the RTL before the
+  clock tree.
+- The local density of the control regions averages the plan's 60%, with one
+  4 um bin in ten above 67%, which leaves little room for the clock tree and
+  hold buffers.
+- Only 8 bumps (4 a rail) fall on the die at the 50 um pitch, so the IR
+  target is at risk and has not been estimated.
+- The pipeline model checks the plan's per-entry form of the issue loop, not
+  the RTL's per-queue form (`doc/model_check.rst`).
+- A burst of activity shorter than one `aon_clk` cycle may not lower
+  `pm_idle` (`doc/interface.rst`, Idle and sleep).
+- Two model findings are not yet testbench cases: a VC without a WRR slot,
+  and three TLPs freed by one issue leaving in consecutive cycles.
 
 ## Using it
 

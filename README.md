@@ -31,7 +31,7 @@ stitching, the clock tree, routing, GDS and the full sign-off run are open.
 | throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, `signoff --only bench` |
 | cut-through latency | at most 9 cycles | 7 cycles, from idle and awake | `test=latency` |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS_RESULT | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 15 of 20 in control logic; the check passes | `signoff --only mutants` |
 | skew | 80 ps over every `clk` sink | open: no clock tree yet | |
 | idle power | at most 15% of full-load standard-cell power | open: needs the final netlist | |
 | partial-load power | at most 40% of full load | open | |
@@ -68,6 +68,10 @@ decided something.
   the RTL's per-queue form (`doc/model_check.rst`).
 - A burst of activity shorter than one `aon_clk` cycle may not lower
   `pm_idle` (`doc/interface.rst`, Idle and sleep).
+- Mutant survivors: in the general draw, a lost stop mark on payload line
+  102 (`egq_line_alloc`), which only a buffer filled to exactly that line at an
+  early end would show; in the control draw, five, each listed in the
+  mutant report.
 - Two model findings are not yet testbench cases: a VC without a WRR slot,
   and three TLPs freed by one issue leaving in consecutive cycles.
 

@@ -180,3 +180,55 @@ proc check_constrained {} {
     }
     return $failures
 }
+
+# Read the technology and the cells at the slow and fast corners; the macros have a typical view only, which serves both
+proc read_stage_corners {file} {
+    global tech_lef platform_dir lib_dir payload_master header_master vt_default vt_others
+    suppress_message STA 1212
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef [cell_lefs [concat $vt_default $vt_others]] {
+        read_lef $lef
+    }
+    read_lef $platform_dir/lef/$payload_master.lef
+    read_lef $platform_dir/lef/$header_master.lef
+    foreach {corner process} {slow SS fast FF} {
+        foreach lib [liberty_files $process [concat $vt_default $vt_others]] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $lib_dir/$payload_master.lib
+        read_liberty -corner $corner $lib_dir/$header_master.lib
+    }
+    read_db $file
+}
+
+# Return {corner {latest earliest}} of the clock's arrival over its register and macro clock pins, in ps
+proc clock_spread {clock} {
+    sta::worst_slack_cmd max
+    set spread {}
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [$iterm getName /]]
+            }
+        }
+    }
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        dict for {name corners} [::clock_arrival::at_vertex $vertex rise 1] {
+            if {$name ne $clock} continue
+            dict for {corner time} $corners {
+                set time [sta::time_sta_ui $time]
+                if {[dict exists $spread $corner]} {
+                    lassign [dict get $spread $corner] late early
+                    dict set spread $corner [list [expr {max($late, $time)}] [expr {min($early, $time)}]]
+                } else {
+                    dict set spread $corner [list $time $time]
+                }
+            }
+        }
+    }
+    return $spread
+}

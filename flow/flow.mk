@@ -21,8 +21,12 @@ FLOW_INPUTS_scan_swap = flow/scan_swap.tcl $(FLOW_COMMON)
 FLOW_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
 FLOW_INPUTS_place = flow/place.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_bumps = flow/bumps.tcl flow/settings.tcl
+FLOW_INPUTS_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_route = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_final = flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
-.PHONY: synth floorplan scan_swap pdn place bumps check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan_swap pdn place scan_stitch cts route final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -30,6 +34,10 @@ floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 scan_swap: $(FLOW_OUT)/2_2_scan_swap.odb
 pdn: $(FLOW_OUT)/2_3_pdn.odb
 place: $(FLOW_OUT)/3_place.odb
+scan_stitch: $(FLOW_OUT)/3_scan_stitch.odb
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.odb
 bumps: signoff/power_sources.toml
 
 # Rewrite a stage's stamp when the hash of its inputs and tools differs
@@ -57,6 +65,27 @@ $(FLOW_OUT)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn $(FLOW_OUT)/2_2_scan_swap.odb
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_STAMPS)/place $(FLOW_OUT)/2_3_pdn.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+
+$(FLOW_OUT)/3_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch $(FLOW_OUT)/3_place.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_LOGS)/3_scan_stitch.log
+
+$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_scan_stitch.odb
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_OUT)/3_scan_stitch.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route $(FLOW_OUT)/4_cts.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final $(FLOW_OUT)/5_route.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
+
+$(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
+
+# Shift a pattern through every chain of the final netlist, and show that a broken chain fails
+check_scan_chains: $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt
+	tests/check_scan_chains.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_check
+	tests/cases/scan_chain_broken.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_check_broken
 
 signoff/power_sources.toml: $(FLOW_STAMPS)/bumps $(FLOW_OUT)/2_3_pdn.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/bumps.tcl 2>&1 | tee $(FLOW_LOGS)/bumps.log

@@ -103,3 +103,40 @@ set place_density 0.62
 set place_repair_tns 10
 set place_repair_passes 20
 set utilization_max_placed 0.75
+
+# Scan stitching
+# Flops are ordered along a serpentine of horizontal stripes ten rows high, which keeps the hop between neighbours short.
+set scan_core_chains 16
+set scan_core_clock clk
+set scan_aon_clock aon_clk
+set scan_aon_chain 16
+set scan_stripe_rows 10
+set scan_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set cts_buffer BUFx12_ASAP7_75t_R
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_skew_target 80
+set cts_hold_margin 10
+set cts_setup_margin 0
+set cts_repair_tns 10
+set cts_repair_passes 20
+
+# Routing capacity kept back from the global router on every signal layer, the platform's value
+set grt_layer_adjustment 0.25
+set drt_end_iteration 64
+# Hold repair after global routing can be left out of a trial run with FLOW_GRT_REPAIR_HOLD=0
+set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FLOW_GRT_REPAIR_HOLD) : 1}]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Final
+# Fill comes in every flavor, since the filler next to a cell must match its implant
+set fill_cells {}
+foreach tag {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+set gds_layer_map $platform_dir/KLayout/asap7.lyt
+set gds_cell_files [lmap vt {R L SL} {expr {"$platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
+set gds_allow_empty {fakeregfile_.*}

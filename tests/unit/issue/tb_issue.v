@@ -147,7 +147,7 @@ module tb_issue;
     localparam PICKED = 2'd2;
     localparam DRAINING = 2'd3;
 
-    // Helpers
+    // Shared tasks
     function [5:0] need_of;
         input [7:0] dw;
         begin
@@ -632,7 +632,7 @@ module tb_issue;
         end
     end
 
-    // Directed stimulus helpers
+    // Directed stimulus tasks
     task step;
         input integer n;
         begin

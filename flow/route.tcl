@@ -1,0 +1,108 @@
+# Global and detailed routing
+source [file join [file dirname [info script]] common.tcl]
+
+suppress_message STA 1111
+suppress_message STA 1140
+read_stage_corners $out/4_cts.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Report worst setup and hold slack and setup TNS at each corner, in ps
+set timing_report $reports/5_route_timing.txt
+file delete $timing_report
+proc report_corners {label} {
+    set handle [open $::timing_report a]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $handle $line
+    }
+    foreach clock {clk aon_clk} {
+        dict for {corner range} [clock_spread $clock] {
+            lassign $range late early
+            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps" $label $clock $corner $early $late [expr {$late - $early}]]
+            puts $line
+            puts $handle $line
+        }
+    }
+    close $handle
+}
+
+# Draw the routing congestion of the global route
+proc draw_congestion {file} {
+    set ::env(QT_QPA_PLATFORM) offscreen
+    gui::set_heatmap Routing ShowLegend 1
+    save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Instances/StdCells/* false} -display_option {{Heat Maps/Routing Congestion} true} $file
+}
+
+# Route globally, and stop with the congestion report and picture if any layer overflows
+step "global route"
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $grt_layer_adjustment
+if {[catch {global_route -guide_file $out/5_route.guide -congestion_iterations 50 \
+        -congestion_report_file $reports/5_route_congestion.rpt -verbose} message]} {
+    draw_congestion $reports/5_route_congestion.png
+    write_db $out/5_1_grt_failed.odb
+    error "global route overflows: $message"
+}
+draw_congestion $reports/5_route_congestion.png
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Repair hold misses that the routed wires bring, routing the changed nets again
+if {$grt_repair_hold && [sta::worst_slack_cmd min] < 0} {
+    step "hold repair at global route"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $cts_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_route_congestion_incremental.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    report_corners "global route, repaired"
+}
+
+# Check antennas by the technology's rules, and repair any
+step "antennas"
+set antenna_violations [check_antennas -report_file $reports/5_route_antenna_global.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas
+    detailed_placement
+    global_connect
+}
+write_db $out/5_1_grt.odb
+
+# Route in detail on the layers that set_parasitics gave
+step "detailed route"
+detailed_route -output_drc $reports/5_route_drc.rpt \
+    -droute_end_iter $drt_end_iteration -save_guide_updates -verbose 1
+set violations [expr {[file exists $reports/5_route_drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $reports/5_route_drc.rpt]]] : 0}]
+puts "Detailed route left $violations violations"
+
+# Check antennas on the routed wires
+step "antennas after detailed route"
+set antenna_violations [check_antennas -report_file $reports/5_route_antenna.rpt]
+puts "Antenna violations after detailed route: $antenna_violations"
+write_db $out/5_route.odb
+
+# Extract the routed wires and report timing at both corners
+step "extraction and reports"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+report_corners "detailed route"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_route_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_route_hold_fast.rpt
+set handle [open $timing_report a]
+puts $handle "detailed route violations $violations, antenna violations $antenna_violations"
+close $handle
+report_cells 5_route
+if {$violations > 0} {
+    error "detailed route left $violations violations"
+}

@@ -52,3 +52,11 @@ Runs
      -
      -
      - 8,360 cells + 3,230 macros
+   * - ``trial-cts-route.rst``, copy of the +0.1 ps placement
+     - global route (detailed route stopped)
+     - -278.3
+     - -155,043
+     - -217.3 (SS), -132.3 (FF)
+     - 0
+     - 19,384 when stopped
+     -

@@ -51,7 +51,11 @@ Open, each listed in `signoff/pending` with its reason: scan stitching, the
 clock tree, routing, GDS, the full sign-off run in both modes, the power and
 IR measurements, and the project's own scripts for skew, Vt mix, clock
 gating, idle SRAM accesses, the four-state reset simulation and the scan
-shift. Known weaknesses are listed below. `runs/` keeps every run that
+shift. Scripts for scan stitching, the tree, routing and the final stage
+exist and were tried once (`runs/trial-cts-route.rst`): the tree left 221 ps
+of skew and -268 ps of setup slack, repair did not converge, and no routed
+database was made. The scan shift check (`make check_scan_chains`) passed on
+that trial's netlist. Known weaknesses are listed below. `runs/` keeps every run that
 decided something.
 
 ## Known weaknesses
@@ -72,8 +76,9 @@ decided something.
   102 (`egq_line_alloc`), which only a buffer filled to exactly that line at an
   early end would show; in the control draw, five, each listed in the
   mutant report.
-- Two model findings are not yet testbench cases: a VC without a WRR slot,
-  and three TLPs freed by one issue leaving in consecutive cycles.
+- One model finding is not yet a testbench case: TLPs freed by one issue
+  leaving in consecutive cycles. The other, a VC without a WRR slot, is a
+  case of `test=config`.
 
 ## Using it
 
@@ -89,6 +94,7 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make lint` | lints the RTL with Verilator |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement, in `build/flow` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+| `make cts route final` | the trial stages after placement (not yet converging) |
 | `make ci` | the test command: the checks that CI runs |
 | `make signoff` | the full sign-off run |
 

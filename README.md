@@ -17,7 +17,11 @@ edge, crossbar pins on the north edge and link pins on the south edge.
 
 ## Targets and results
 
-The figures come from the runs named, on the RTL of commit `bab6e9a`. The
+The figures come from the runs named. The RTL, constraints and models are
+those of commit `bab6e9a` and are unchanged up to `1f5de01`. The placement
+figures are from a run at `bab6e9a`, coverage from a run at `01610fd`, and
+the bench and mutant figures from a run of `make ci-function` on a fresh
+clone of `1f5de01`. The
 design is **not signed off**: the flow stops at placement, and scan
 stitching, the clock tree, routing, GDS and the full sign-off run are open.
 

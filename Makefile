@@ -26,8 +26,11 @@ bench:
 model:
 	$(MAKE) -C model
 
-# implementation flow
+# implementation flow and the measurements of its results
 include flow/flow.mk
+include flow/measure.mk
+include flow/power.mk
+include flow/reset.mk
 
 # sign-off runs
 CI_THREADS ?= 8

@@ -34,7 +34,7 @@ include flow/reset.mk
 
 # sign-off runs
 CI_THREADS ?= 8
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_THREADS) --out build/signoff/function
@@ -56,5 +56,14 @@ ci-flow:
 ci-early: ci-flow
 	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
 
+# The whole sign-off: the flow to GDS, the command with every group in both modes, and the
+# project's own checks. Every part runs, and the target fails if any of them fails.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := check_scan_chains measure four_state_reset four_state_reset_case idle_sram_access power_ratios power_cases
+
 signoff:
-	signoff run $(CONFIG)
+	$(MAKE) final FLOW_THREADS=$(SIGNOFF_THREADS)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-# Clock tree and post-tree repair
+# Clock tree
 source [file join [file dirname [info script]] common.tcl]
 
 suppress_message STA 1111
@@ -49,133 +49,237 @@ proc report_skew {label file} {
 set timing_report $reports/4_cts_timing.txt
 file delete $timing_report
 
-# Take the macros' clock pins off their gate before the tree, so that the tree builder leaves them out of the register tree
-step "macro clock pins"
-sta::worst_slack_cmd max
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins [$iterm getName /]]
-        if {[dict size [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]]} {
-            dict lappend macro_clocks [$iterm getNet] $iterm
-        }
+# Split a list of pins into groups of at most limit by halving the longer side of their bounding box
+proc split_pins {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
     }
-}
-dict for {net iterms} $macro_clocks {
-    puts "[llength $iterms] macro clock pins on [$net getName]"
+    set points {}
     foreach iterm $iterms {
-        $iterm disconnect
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
     }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_pins [lrange $sorted $half end] $limit]]
 }
 
-# Build the tree with wide buffers; the clock wires are estimated on M5
+# Return the centre of a group of pins' instances
+proc centre {iterms} {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Give each group of nearby registers its own copy of their leaf clock gate, placed among them, and make every gate strong.
+# A single gate for a register bank spread over the entry table sat up to 220 ps of tree above its registers,
+# which its enable, the end of the allocation and issue paths, could not afford.
+step "leaf clock gate split"
+set gate_master [$db findMaster $gate_clone_cell]
+set split_gates 0
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match $root_gate_pattern [$inst getName]]} {
+        $inst swapMaster $gate_master
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    $inst swapMaster $gate_master
+    set groups [split_pins $loads $gate_group_size]
+    $inst setLocation {*}[centre [lindex $groups 0]]
+    if {[llength $groups] < 2} continue
+    incr split_gates
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set name "[$inst getName]_split[incr index]"
+        set clone [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set clock [odb::dbNet_create $block ${name}_gclk]
+        $clock setSigType CLOCK
+        [$clone findITerm GCLK] connect $clock
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clock
+        }
+        $clone setLocation {*}[centre $group]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "Split $split_gates leaf clock gates, adding $clones copies"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Build a tree on each clock net, with wide buffers and the clock wires estimated on M5.
+# A leaf gate drives its group of registers directly.
+# Naming every net keeps the builder from balancing the gated branches itself: its delay buffers
+# put 13 stages above some leaf gates and 750 ps of latency on the whole tree. The branches are balanced below instead.
 step "clock tree synthesis"
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -sink_clustering_enable -balance_levels -apply_ndr none
+set clock_nets [lmap port {clk aon_clk} {[[$block findBTerm $port] getNet] getName}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] > $gate_group_size + 1} {
+        lappend clock_nets [$net getName]
+    }
+}
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -sink_clustering_enable -apply_ndr none -clk_nets $clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Put a buffer after the gate that drives a macro net, moving its loads to the buffer's output.
-# Instance and net names differ, since Verilog keeps both in one scope.
-proc buffer_after {net name location} {
-    global block db cts_buffer
+# Give each register file a clock buffer of its own beside its pins. The tree builder hung twelve clock pins
+# of 25 fF on one buffer, whose 440 ps slew put the header macros 270 ps behind it.
+step "macro clock buffers"
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [lmap name $macro_clock_pins {$inst findITerm $name}]
+    set net [[lindex $pins 0] getNet]
+    set name "[$inst getName]_clock_buffer"
     set buffer [odb::dbInst_create $block [$db findMaster $cts_buffer] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $output
+    set clock [odb::dbNet_create $block "[$inst getName]_clock"]
+    $clock setSigType CLOCK
+    foreach iterm $pins {
+        if {[$iterm getNet] ne $net} {
+            error "[$inst getName]: clock pins on different nets"
         }
+        $iterm disconnect
+        $iterm connect $clock
     }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}$location
+    [$buffer findITerm Y] connect $clock
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    return $output
+    incr macro_buffers
 }
-
-# Hang each macro on a buffer of its own at its clock pins, behind the gate's own tree
-step "macro clock branches"
-set macro_nets {}
-dict for {net iterms} $macro_clocks {
-    set gate {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
-    }
-    set trunk [buffer_after $net "[$net getName]_trunk" [$gate getLocation]]
-    set by_macro {}
-    foreach iterm $iterms {
-        dict lappend by_macro [$iterm getInst] $iterm
-    }
-    dict for {inst pins} $by_macro {
-        set box [[lindex $pins 0] getBBox]
-        set leaf_name "[$inst getName]_clock"
-        set leaf [odb::dbNet_create $block $leaf_name]
-        foreach iterm $pins {
-            $iterm connect $leaf
-        }
-        set buffer [odb::dbInst_create $block [$db findMaster $cts_buffer] ${leaf_name}_buffer]
-        [$buffer findITerm A] connect $trunk
-        [$buffer findITerm Y] connect $leaf
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-    }
-    dict set macro_nets $net [list $gate $trunk]
-}
+puts "Added $macro_buffers register-file clock buffers"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Return the mean slow-corner arrival in ps over the clock's register pins, and over the macro pins
-proc mean_arrivals {clock} {
-    set registers {}
-    set macros {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $arrival $clock slow]} {
-            lappend registers [sta::time_sta_ui [dict get $arrival $clock slow]]
-        }
-    }
+# Return the late slow-corner arrival in ps at the clock pin of every register and macro, by name without escapes
+proc clock_sinks {} {
+    sta::worst_slack_cmd max
+    set pins [sta::all_registers -clock_pins]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$iterm getName /]] vertices] 0] rise 1]
-            if {[dict exists $arrival $clock slow]} {
-                lappend macros [sta::time_sta_ui [dict get $arrival $clock slow]]
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta::find_pin [$iterm getName /]]
             }
         }
     }
-    return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$macros] / max(1, [llength $macros])}]]
+    set sinks {}
+    foreach pin $pins {
+        if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrival clk slow]} {
+            dict set sinks [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $arrival clk slow]]
+        }
+    }
+    return $sinks
 }
 
-# Delay the macro branches by whole buffers, sized from the delay that one buffer adds, so that their mean arrival meets the registers'
-proc add_delay_buffer {index} {
-    dict for {net pair} $::macro_nets {
-        lassign $pair gate trunk
-        buffer_after $net "[$net getName]_delay$index" [$gate getLocation]
+# Walk the tree below a net, recording each sink's arrival and each tree cell's latest sink; return the latest.
+# The tree builder's dummy loads drive nothing and are passed over.
+proc walk_tree {net} {
+    global sinks arrival latest
+    set late -1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [string map {\\ {}} [$iterm getName /]]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+            set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {[$output getNet] eq "NULL"} continue
+            set time [walk_tree [$output getNet]]
+        } elseif {[dict exists $sinks $name]} {
+            set time [dict get $sinks $name]
+            dict set arrival $name $time
+        } else {
+            error "clock net [$net getName] drives $master $name, which is neither a tree cell nor a sink"
+        }
+        dict set latest $name $time
+        set late [expr {max($late, $time)}]
     }
+    return $late
 }
-sta::worst_slack_cmd max
-lassign [mean_arrivals clk] register_mean macro_mean
-puts [format "Mean clk arrival at the slow corner: registers %.1f ps, macros %.1f ps" $register_mean $macro_mean]
-add_delay_buffer 0
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-lassign [mean_arrivals clk] register_mean after
-set step_delay [expr {$after - $macro_mean}]
-set count [expr {max(0, round(($register_mean - $after) / $step_delay))}]
-puts [format "One delay buffer adds %.1f ps; adding %d more" $step_delay $count]
-for {set index 1} {$index <= $count} {incr index} {
-    add_delay_buffer $index
+
+# Put a chain of delay buffers in front of one input pin
+proc delay_pin {iterm count} {
+    global block db balance_buffer balance_index
+    set location [[$iterm getInst] getLocation]
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set name balance_[incr balance_index]
+        set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] $name]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $iterm connect $net
 }
-detailed_placement
+
+# Delay each branch by whole buffers so that its latest sink meets the target, as high in the tree as it will go
+proc delay_branches {net target step above} {
+    global latest
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [string map {\\ {}} [$iterm getName /]]
+        if {![dict exists $latest $name] || [dict get $latest $name] < -1e8} continue
+        set count [expr {int(floor(($target - [dict get $latest $name] - $above) / $step))}]
+        if {$count > 0} {
+            delay_pin $iterm $count
+            incr added $count
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+            set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            incr added [delay_branches [$output getNet] $target $step [expr {$above + max(0, $count) * $step}]]
+        }
+    }
+    return $added
+}
+
+write_db $out/4_1_cts_tree.odb
+
+# Balance the branches below the clk port in a few passes, each sized from the spread that is left
+step "branch balancing"
+set balance_index 0
+set root_net [[$block findBTerm clk] getNet]
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sinks [clock_sinks]
+    set arrival {}
+    set latest {}
+    set target [walk_tree $root_net]
+    set times [dict values $arrival]
+    set early [tcl::mathfunc::min {*}$times]
+    puts [format "Balancing pass %d: %d sinks, slow-corner arrival %.1f to %.1f ps" $pass [llength $times] $early $target]
+    if {$target - $early <= $balance_tolerance} break
+    set added [delay_branches $root_net $target $balance_step 0.0]
+    puts "Balancing pass $pass: $added delay buffers"
+    if {$added == 0} break
+    detailed_placement
+}
 estimate_parasitics -placement
-sta::worst_slack_cmd max
-lassign [mean_arrivals clk] register_mean macro_mean
-puts [format "Mean clk arrival at the slow corner with %d delay buffers: registers %.1f ps, macros %.1f ps" [expr {$count + 1}] $register_mean $macro_mean]
 
 # Take the port budgets from the built tree
 step "constraints on the built tree"
@@ -185,33 +289,6 @@ free_scan_enable
 estimate_parasitics -placement
 report_corners "after the tree" $timing_report
 report_skew "after the tree" $timing_report
-write_db $out/4_1_cts_tree.odb
+report_cells 4_1_cts
+write_db $out/4_1_cts.odb
 
-# Repair setup, then hold at both corners, then legalize
-step "setup repair"
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
-step "hold repair"
-repair_timing -hold -hold_margin $cts_hold_margin
-step "legalization"
-detailed_placement
-estimate_parasitics -placement
-if {[catch {check_placement -verbose -report_file_name $reports/4_cts_check.rpt} message]} {
-    error "check_placement: $message"
-}
-
-# Connect and check the supplies of the new cells
-global_connect
-set failures [check_supplies]
-if {[llength $failures]} {
-    error "[llength $failures] supply checks failed: [lrange $failures 0 4]"
-}
-
-# Report timing, skew and paths at both corners
-step "reports"
-report_corners "after repair" $timing_report
-report_skew "after repair" $timing_report
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_hold_fast.rpt
-report_cells 4_cts
-
-write_db $out/4_cts.odb

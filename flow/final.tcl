@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage $out/5_route.odb
 set block [ord::get_db_block]
 
-# Fill every gap in the rows and connect the new cells' supplies
+# Fill any gap left in the rows and connect the new cells' supplies
 step "fill"
 filler_placement $fill_cells
 global_connect
@@ -61,6 +61,12 @@ step "database and netlist"
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $out/6_final.v
+
+# Extract the routed wires for the power and skew measurements
+step "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/6_final.spef
 
 # Point a copy of the platform's layer map at the LEFs, relative to the DEF's folder
 step "stream"

@@ -23,10 +23,11 @@ FLOW_INPUTS_place = flow/place.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SD
 FLOW_INPUTS_bumps = flow/bumps.tcl flow/settings.tcl
 FLOW_INPUTS_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_route = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_final = flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
-.PHONY: synth floorplan scan_swap pdn place scan_stitch cts route final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan_swap pdn place scan_stitch cts cts_repair route final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -35,7 +36,8 @@ scan_swap: $(FLOW_OUT)/2_2_scan_swap.odb
 pdn: $(FLOW_OUT)/2_3_pdn.odb
 place: $(FLOW_OUT)/3_place.odb
 scan_stitch: $(FLOW_OUT)/3_scan_stitch.odb
-cts: $(FLOW_OUT)/4_cts.odb
+cts: $(FLOW_OUT)/4_1_cts.odb
+cts_repair: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
 final: $(FLOW_OUT)/6_final.odb
 bumps: signoff/power_sources.toml
@@ -71,8 +73,11 @@ $(FLOW_OUT)/3_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch $(FLOW_OUT)/3_place.od
 
 $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_scan_stitch.odb
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_OUT)/3_scan_stitch.odb
-	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_OUT)/3_scan_stitch.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_1_cts.log
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts_repair $(FLOW_OUT)/4_1_cts.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route $(FLOW_OUT)/4_cts.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log

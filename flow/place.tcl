@@ -5,6 +5,24 @@ read_stage $out/2_3_pdn.odb
 set_parasitics
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
+
+# Budget the tree below each clock gate, so that the gate enables are timed against the clock they will see.
+# A pin latency in OpenSTA also reaches the registers below the pin, so those are set back to zero.
+set gate_pins {}
+set root_gate_pins {}
+foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    if {[string match $root_gate_pattern [get_full_name $cell]]} {
+        lappend root_gate_pins $pin
+    } else {
+        lappend gate_pins $pin
+    }
+}
+set_clock_latency 0 [sta::all_registers -clock_pins]
+set_clock_latency -$gate_latency $gate_pins
+set_clock_latency -$root_gate_latency $root_gate_pins
+puts "Clock gate budgets: [llength $gate_pins] leaf gates at -$gate_latency ps, [llength $root_gate_pins] root gates at -$root_gate_latency ps"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Split the tie cells' fanout
@@ -59,7 +77,7 @@ if {$place_repair_tns > 0} {
     step "timing repair from $slack_before ps"
     unset_dont_use $fast_buffers
     estimate_parasitics -placement
-    repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
+    repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns -max_passes $place_repair_passes
     detailed_placement
     estimate_parasitics -placement
 }

@@ -79,6 +79,11 @@ if {$antenna_violations > 0} {
 }
 write_db $out/5_1_grt.odb
 
+# Fill the rows before detailed routing, so that the router sees the decap cells' shapes
+step "fill"
+filler_placement $fill_cells
+global_connect
+
 # Route in detail on the layers that set_parasitics gave
 step "detailed route"
 detailed_route -output_drc $reports/5_route_drc.rpt \

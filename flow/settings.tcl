@@ -100,6 +100,12 @@ set top_supply_layer M9
 
 # Placement
 set place_density 0.62
+# Expected tree latency below a leaf clock gate and below a root gate at SS, budgeted at placement
+set gate_latency 100
+set root_gate_latency 350
+set root_gate_pattern clock_ctrl.*_gate.gate
+# Setup margin at placement for the 5% derate on the tree's latency, which ideal clocks leave out
+set place_setup_margin 80
 set place_repair_tns 10
 set place_repair_passes 20
 set utilization_max_placed 0.75
@@ -117,10 +123,19 @@ set scan_port_buffer BUFx2_ASAP7_75t_R
 set cts_buffer BUFx12_ASAP7_75t_R
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_skew_target 80
+# Leaf clock gates are copied, one for each group of nearby registers, before the tree is built
+set gate_clone_cell ICGx4_ASAP7_75t_R
+set gate_group_size 20
+set macro_clock_pins {wclk rclk}
+# Branches are balanced by chains of delay buffers at the highest pin that leaves no sink late
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_step 36.0
+set balance_tolerance 40.0
+set balance_passes 4
 set cts_hold_margin 10
 set cts_setup_margin 0
 set cts_repair_tns 10
-set cts_repair_passes 20
+set cts_repair_passes 10
 
 # Routing capacity kept back from the global router on every signal layer, the platform's value
 set grt_layer_adjustment 0.25

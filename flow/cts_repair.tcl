@@ -1,0 +1,85 @@
+# Timing repair after the clock tree
+source [file join [file dirname [info script]] common.tcl]
+
+suppress_message STA 1111
+suppress_message STA 1140
+read_stage_corners $out/4_1_cts.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $dont_use_cells
+
+# Leave scan enable free, so that the shift paths between neighbouring flops get hold repair
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+}
+free_scan_enable
+
+# Report worst setup and hold slack and setup TNS at each corner, in ps
+proc report_corners {label file} {
+    set handle [open $file a]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# Report the spread of arrivals over every sink of each clock at each corner
+proc report_skew {label file} {
+    set handle [open $file a]
+    foreach clock {clk aon_clk} {
+        dict for {corner range} [clock_spread $clock] {
+            lassign $range late early
+            set skew [expr {$late - $early}]
+            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps%s" $label $clock $corner $early $late $skew \
+                [expr {$skew > $::cts_skew_target ? ", over the $::cts_skew_target ps target" : ""}]]
+            puts $line
+            puts $handle $line
+        }
+    }
+    close $handle
+}
+set timing_report $reports/4_cts_timing.txt
+file delete $timing_report
+estimate_parasitics -placement
+report_corners "before repair" $timing_report
+
+# Repair slew and capacitance, which the gate copies' shared enables need, then setup, then hold at both corners
+step "design repair"
+repair_design
+step "setup repair"
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+step "hold repair"
+repair_timing -hold -hold_margin $cts_hold_margin
+step "legalization"
+detailed_placement
+estimate_parasitics -placement
+if {[catch {check_placement -verbose -report_file_name $reports/4_cts_check.rpt} message]} {
+    error "check_placement: $message"
+}
+
+# Connect and check the supplies of the new cells
+global_connect
+set failures [check_supplies]
+if {[llength $failures]} {
+    error "[llength $failures] supply checks failed: [lrange $failures 0 4]"
+}
+
+# Report timing, skew and paths at both corners
+step "reports"
+report_corners "after repair" $timing_report
+report_skew "after repair" $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_hold_fast.rpt
+report_cells 4_cts
+
+write_db $out/4_cts.odb

@@ -31,3 +31,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan outputs are tied low in the RTL"
+
+# clock-domain crossings between clk and aon_clk, each through a two-flop egq_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["aon.sleep_req", "aon.threshold_ack", "clock_ctrl.core_idle", "clock_ctrl.sleep_ready", "config_regs.threshold_req"]
+reason = "sleep request and threshold acknowledge into the core; idle status, sleep readiness and threshold request into the always-on side"
+
+# the idle threshold is held in the core while the always-on side takes it
+[[crossing]]
+scheme = "qualified"
+from = ["config_regs.idle_threshold"]
+to = ["aon.threshold"]
+reason = "held in the core from the request until the acknowledge; the always-on side loads it on its synchronized request"
+
+# each reset is asserted asynchronously and released through egq_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.meta", "core_reset.sync"]
+modes = ["func"]
+reason = "core reset, released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aon_rst_n"]
+to = ["aon_reset.meta", "aon_reset.sync"]
+modes = ["func"]
+reason = "always-on reset, released on aon_clk"

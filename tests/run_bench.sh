@@ -1,16 +1,37 @@
 #!/usr/bin/env bash
 # Hazelwood-EGQ testbench runs
 #
-# Usage: tests/run_bench.sh [RUN]   e.g. tests/run_bench.sh test=credits
+# Usage: tests/run_bench.sh [--rtl DIR] [--out DIR] [RUN]   e.g. tests/run_bench.sh test=credits
+#   --rtl DIR  take the design sources from DIR instead of rtl/, by file name
+#   --out DIR  build and run in DIR instead of build/bench
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/bench
+rtl_dir=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --rtl) rtl_dir=${2:?--rtl needs a folder}; shift 2 ;;
+    --out) out=${2:?--out needs a folder}; shift 2 ;;
+    *) break ;;
+  esac
+done
 mkdir -p "$out"
 
 # Read the sources and runs from the design description
 mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+if [ -n "$rtl_dir" ]; then
+  for i in "${!rtl[@]}"; do
+    source_file="$rtl_dir/$(basename "${rtl[$i]}")"
+    if [ ! -f "$source_file" ]; then
+      echo "bench: $source_file not found"
+      exit 1
+    fi
+    rtl[$i]=$source_file
+  done
+  echo "bench: design sources from $rtl_dir"
+fi
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 models=(models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$out/cells.v")
 
@@ -25,7 +46,7 @@ endmodule
 CELLS
 
 # Build the bench
-echo "bench: building with Verilator"
+echo "bench: building with Verilator in $out"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique --top-module tb_hazelwood_egq -Itests/tb \
   --Mdir "$out/obj" -o bench -j 4 \

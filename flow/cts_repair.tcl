@@ -1,5 +1,6 @@
 # Timing repair after the clock tree
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_fix.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -56,10 +57,38 @@ report_corners "before repair" $timing_report
 # Repair slew and capacitance, which the gate copies' shared enables need, then setup, then hold at both corners
 step "design repair"
 repair_design
+# Clock reconvergence pessimism removal is off during setup repair. With it on, the repair spent
+# over 15 minutes in its first iteration on the propagated tree; without it every slack is
+# pessimistic by the derate on the common part of the tree, so setup is repaired with margin.
 step "setup repair"
+set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+set sta_crpr_enabled 1
+report_corners "after setup repair" $timing_report
+write_db $out/4_2_cts_setup.odb
+
+# Hold repair takes the derate off the clock network and a margin in its place, with pessimism removal
+# off for the same reason. Most hold paths are scan hops between neighbours under one gate copy, whose
+# clock paths are nearly all common, and the margin covers the derate on the branches that are not.
 step "hold repair"
+set sta_crpr_enabled 0
+set_timing_derate -clock -early 1.0
+set_timing_derate -clock -late 1.0
 repair_timing -hold -hold_margin $cts_hold_margin
+set sta_crpr_enabled 1
+read_constraints constraints/func.sdc
+free_scan_enable
+estimate_parasitics -placement
+report_corners "after hold repair" $timing_report
+
+# Delay the endpoints that the real analysis still finds short
+step "hold fix by endpoint"
+for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
+    set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
+    if {![dict size $plan]} break
+    puts "Hold fix pass $pass: [hold_fix_apply $plan $hold_fix_buffer] buffers"
+    estimate_parasitics -placement
+}
 step "legalization"
 detailed_placement
 estimate_parasitics -placement

@@ -23,8 +23,8 @@ FLOW_INPUTS_place = flow/place.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SD
 FLOW_INPUTS_bumps = flow/bumps.tcl flow/settings.tcl
 FLOW_INPUTS_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
-FLOW_INPUTS_cts_repair = flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SDC)
-FLOW_INPUTS_route = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_cts_repair = flow/cts_repair.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_route = flow/route.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_final = flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place scan_stitch cts cts_repair route final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE

@@ -1,5 +1,6 @@
 # Global and detailed routing
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_fix.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -61,7 +62,12 @@ report_corners "global route"
 if {$grt_repair_hold && [sta::worst_slack_cmd min] < 0} {
     step "hold repair at global route"
     global_route -start_incremental
-    repair_timing -hold -hold_margin $cts_hold_margin
+    for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
+        set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
+        if {![dict size $plan]} break
+        puts "Hold fix pass $pass: [hold_fix_apply $plan $hold_fix_buffer] buffers"
+        estimate_parasitics -global_routing
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_route_congestion_incremental.rpt
     global_connect

@@ -132,10 +132,16 @@ set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 36.0
 set balance_tolerance 40.0
 set balance_passes 4
-set cts_hold_margin 10
+set cts_hold_margin 15
 set cts_setup_margin 0
 set cts_repair_tns 10
 set cts_repair_passes 10
+# Endpoints still short of hold in the real analysis get chains of buffers, sized from one buffer's delay
+set hold_fix_margin 10
+set hold_fix_step {fast 12 slow 25}
+set hold_fix_setup_reserve 30
+set hold_fix_buffer BUFx2_ASAP7_75t_R
+set hold_fix_passes 2
 
 # Routing capacity kept back from the global router on every signal layer, the platform's value
 set grt_layer_adjustment 0.25

@@ -1,0 +1,57 @@
+# Hold fixing by endpoint
+#
+# repair_timing times hold without clock reconvergence pessimism removal and without the derate on the clock
+# network, so endpoints whose clock branches part early are left short. These procedures read the real
+# analysis, with both, and delay each such endpoint's input by a chain of buffers.
+
+# Return {name {pin buffers}} for every hold endpoint short of the margin at either corner
+proc hold_fix_plan {margin step_ps setup_reserve} {
+    set plan {}
+    foreach scene {fast slow} {
+        set step [dict get $step_ps $scene]
+        foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+            set pin [get_property $path_end endpoint]
+            if {[get_property $pin is_port]} continue
+            set slack [sta::time_sta_ui [$path_end slack]]
+            set count [expr {int(ceil(($margin - $slack) / $step))}]
+            set name [get_full_name $pin]
+            if {![dict exists $plan $name] || [lindex [dict get $plan $name] 1] < $count} {
+                dict set plan $name [list $pin $count]
+            }
+        }
+    }
+
+    # Leave out any endpoint whose setup slack cannot take the chain
+    set kept {}
+    set dropped 0
+    dict for {name entry} $plan {
+        lassign $entry pin count
+        set setup [sta::time_sta_ui [get_property $pin slack_max]]
+        if {$setup < $count * [dict get $step_ps slow] + $setup_reserve} {
+            incr dropped
+            continue
+        }
+        dict set kept $name $entry
+    }
+    puts "Hold fix: [dict size $kept] endpoints to delay, $dropped left for want of setup slack"
+    return $kept
+}
+
+# Put the planned chains in front of each endpoint
+proc hold_fix_apply {plan buffer_cell} {
+    global hold_fix_index
+    if {![info exists hold_fix_index]} {
+        set hold_fix_index 0
+    }
+    set added 0
+    dict for {name entry} $plan {
+        lassign $entry pin count
+        for {set index 0} {$index < $count} {incr index} {
+            incr hold_fix_index
+            insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+                -buffer_name hold_fix_$hold_fix_index -net_name hold_fix_net_$hold_fix_index
+            incr added
+        }
+    }
+    return $added
+}

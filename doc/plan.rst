@@ -208,6 +208,19 @@ every synchronous reset takes effect behind closed gates (finding R7).
 of flops behind a clock gate and skew within 80 ps over every ``clk`` sink,
 flops and macro clock pins, at every corner.
 
+The tree is built in four steps (``flow/cts.tcl``). Every leaf gate that
+serves more than 20 registers is copied, one copy for each group of at most
+20 nearby registers, placed among them, and every gate becomes ``ICGx4``, so a
+leaf gate drives its registers directly. The tree builder then builds a tree
+on each clock net that still has more than 20 loads. Each register file gets a
+clock buffer of its own beside its pins, because one buffer cannot drive
+several 25 fF macro clock pins. Last, the branches are balanced with chains of
+delay buffers, each placed at the highest pin below which no sink is already
+late. Placement times each leaf gate's enable 100 ps, and each root gate's
+350 ps, ahead of its registers, and repairs setup with an 80 ps margin for the
+5% derate on the tree's latency, which ideal clocks leave out.
+``runs/cts-balance.rst`` gives the figures that led to each step.
+
 Each reset is asserted asynchronously and released through
 ``egq_reset_sync``, which ``test_mode`` makes transparent. Flops below it use
 the reset synchronously, since no ASAP7 scan flop has an asynchronous reset.

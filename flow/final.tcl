@@ -1,7 +1,7 @@
 # Fill, final checks and hand-off files
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage $out/5_route.odb
+read_stage $out/5_2_eco.odb
 set block [ord::get_db_block]
 
 # Fill any gap left in the rows and connect the new cells' supplies
@@ -67,6 +67,13 @@ step "extraction"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/6_final.spef
+
+# Draw the routed layout, shrunk from a size at which the cells show
+step "picture"
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/6_final_layout_full.png
+exec klayout -b -rd source=$reports/6_final_layout_full.png -rd target=$reports/6_final_layout.png -rd width=600 -r flow/shrink_image.py
+file delete $reports/6_final_layout_full.png
 
 # Point a copy of the platform's layer map at the LEFs, relative to the DEF's folder
 step "stream"

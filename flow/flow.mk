@@ -25,9 +25,10 @@ FLOW_INPUTS_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts_repair = flow/cts_repair.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_route = flow/route.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
-FLOW_INPUTS_final = flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_eco = flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_final = flow/final.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SDC)
 
-.PHONY: synth floorplan scan_swap pdn place scan_stitch cts cts_repair route final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE
+.PHONY: synth floorplan scan_swap pdn place scan_stitch cts cts_repair route eco final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -39,6 +40,7 @@ scan_stitch: $(FLOW_OUT)/3_scan_stitch.odb
 cts: $(FLOW_OUT)/4_1_cts.odb
 cts_repair: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_2_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 bumps: signoff/power_sources.toml
 
@@ -82,7 +84,10 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts_repair $(FLOW_OUT)/4_1_cts.odb
 $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route $(FLOW_OUT)/4_cts.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/5_2_eco.odb: $(FLOW_STAMPS)/eco $(FLOW_OUT)/5_route.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_eco.log
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final $(FLOW_OUT)/5_2_eco.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 
 $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb

@@ -61,6 +61,8 @@ report_corners "global route"
 # Repair hold misses that the routed wires bring, routing the changed nets again
 if {$grt_repair_hold && [sta::worst_slack_cmd min] < 0} {
     step "hold repair at global route"
+    # A legalization first sets up the placer's grid, which insert_buffer needs for its new cells
+    detailed_placement
     global_route -start_incremental
     for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
         set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]

@@ -146,6 +146,10 @@ set hold_fix_passes 2
 # Routing capacity kept back from the global router on every signal layer, the platform's value
 set grt_layer_adjustment 0.25
 set drt_end_iteration 64
+
+# Routed ECO: flavor swaps only, which leave the routing as it is
+set eco_setup_margin 0
+set eco_repair_passes 10
 # Hold repair after global routing can be left out of a trial run with FLOW_GRT_REPAIR_HOLD=0
 set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FLOW_GRT_REPAIR_HOLD) : 1}]
 set rcx_rules $platform_dir/rcx_patterns.rules

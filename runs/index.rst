@@ -60,3 +60,27 @@ Runs
      - 0
      - 19,384 when stopped
      -
+   * - ``cts-balance.rst``, run 4 (own balancing on the stock tree)
+     - clock tree, no repair
+     - -219.7
+     - -118,954
+     - -109.0 (SS), -75.6 (FF)
+     -
+     -
+     -
+   * - ``cts-balance.rst``, run 13 (gate copies, a tree per net, 80 ps placement margin)
+     - clock tree, no repair
+     - -186.4
+     - -11,769
+     - -100.9 (SS), -55.8 (FF)
+     -
+     -
+     - 8,867 cells + 3,230 macros
+   * - ``cts-balance.rst``, run 13 after setup and hold repair
+     - clock tree, repaired
+     - -50.9
+     - -228.0
+     - +0.5 (SS), -0.6 (FF)
+     -
+     -
+     - 9,641 cells + 3,230 macros

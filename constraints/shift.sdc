@@ -68,5 +68,8 @@ set_false_path -hold -from [get_clocks aon_clk] -to [get_clocks clk]
 # Resets
 # With test mode high the reset synchronizers are transparent, so both resets reach the registers directly and asynchronously to either clock.
 # Bound them like a crossing, to one core period, and leave hold unchecked since no clock launches them.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n aon_rst_n}]
+# The core reset also gates xbar_ready, xbar_accept, link_valid and fc_ready directly. Those paths are bound
+# to the shift period instead, so that they keep the 40% output budget that every other port has here.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n aon_rst_n}] -to [all_registers]
+set_max_delay 10000 -from [get_ports {rst_n aon_rst_n}] -to [all_outputs]
 set_false_path -hold -from [get_ports {rst_n aon_rst_n}]

@@ -1,5 +1,6 @@
-# Threshold-voltage ECO on the routed database
+# Timing ECO on the routed database
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_fix.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -28,25 +29,178 @@ proc report_corners {label} {
     close $handle
 }
 
-# Time the routed wires
+# Time the routed wires at each corner from a SPEF, as sign-off does. The SPEF comes from a separate
+# session, since extraction drops the router's patches from the database in memory.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_and_read {db name} {
+    global out extract_script
+    set log $::env(FLOW_OUT)/logs/$name.extract.log
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$out/$name.spef openroad -no_init -no_splash -exit $extract_script >& $log
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$name.spef
+    }
+}
 step "extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_and_read $out/5_route.odb 5_2_eco_routed
 report_corners "routed"
 
 # Swap cells on failing setup paths to faster flavors. A flavor swap keeps the cell's footprint and pins,
 # so the routing stands as it is. Pessimism removal is off while repairing, as after the tree.
 step "flavor swap"
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
 set sta_crpr_enabled 0
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_repair_passes
 set sta_crpr_enabled 1
 report_corners "after flavor swap"
+set swap_file [open $out/5_2_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $swap_file [list $name [[$inst getMaster] getName]]
+    }
+}
+close $swap_file
 
-# Every swapped cell must still match its site and pins
+# Delay the endpoints still short of hold on the extracted wires, then route the touched nets again
+step "hold fix"
+set eco_index_base 900000
+set eco_tie_fanout 8
+set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
+
+# Find the tie cells with more loads than one can drive. The synthesized netlist has a single high tie
+# for the register files' write masks and the synchronizers' unused sets, 3.9 pF in all.
+set heavy_ties {}
+foreach inst [$block getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > $eco_tie_fanout} {
+        lappend heavy_ties $inst
+    }
+}
+puts "[llength $heavy_ties] tie cells over $eco_tie_fanout loads"
+
+# New cells are left out unless FLOW_ECO_CELLS=1. With them, the detailed route of the ECO stopped on a pin
+# that the new cells left without an access point (DRT-1231), so by default the ECO swaps flavors alone.
+if {!([info exists ::env(FLOW_ECO_CELLS)] && $::env(FLOW_ECO_CELLS))} {
+    puts "New cells left out: [dict size $plan] hold endpoints and [llength $heavy_ties] tie cells stay as they are"
+    set plan {}
+    set heavy_ties {}
+}
+
+if {[dict size $plan] || [llength $heavy_ties]} {
+    set touched {}
+    dict for {name entry} $plan {
+        dict set touched [[sta::sta_to_db_pin [lindex $entry 0]] getNet] 1
+    }
+    remove_fillers
+    # Lock every placed cell, so that legalization moves only the new cells and no routed pin
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+
+    # Give each run of loads along a tie's net, in instance and pin order, a tie of its own beside it
+    set new_ties 0
+    foreach tie $heavy_ties {
+        set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        dict set touched $net 1
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [$iterm getName /] $iterm]
+            }
+        }
+        set loads [lmap pair [lsort -dictionary -index 0 $loads] {lindex $pair 1}]
+        for {set first $eco_tie_fanout} {$first < [llength $loads]} {incr first $eco_tie_fanout} {
+            set name "[$tie getName]_split[incr new_ties]"
+            set copy [odb::dbInst_create $block [$tie getMaster] $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            [lindex [lmap iterm [$copy getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $copy_net
+            set group [lrange $loads $first [expr {$first + $eco_tie_fanout - 1}]]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            set box [[lindex $group 0] getBBox]
+            $copy setLocation [$box xMin] [$box yMin]
+            $copy setPlacementStatus PLACED
+        }
+    }
+    puts "Added $new_ties tie cells"
+    global_connect
+    # Number the new buffers apart from those of earlier stages, so that only their nets are routed again
+    set hold_fix_index $eco_index_base
+    puts "Hold fix: [hold_fix_apply $plan $hold_fix_buffer] buffers"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name entry} $plan {
+        dict set touched [[sta::sta_to_db_pin [lindex $entry 0]] getNet] 1
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {([regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $eco_index_base) || [string match *_split* [$inst getName]] && [regexp {^TIE} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+}
+if {[dict size $plan] || [llength $heavy_ties]} {
+    global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+    set violations [expr {[file exists $reports/5_2_eco_drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $reports/5_2_eco_drc.rpt]]] : 0}]
+    puts "ECO detailed route left $violations violations"
+    if {$violations > 0} {
+        write_db $out/5_2_eco_failed.odb
+        error "ECO detailed route left $violations violations"
+    }
+    set antenna_violations [check_antennas -report_file $reports/5_2_eco_antenna.rpt]
+    if {$antenna_violations > 0} {
+        error "$antenna_violations antenna violations after the ECO"
+    }
+}
+
+# Every cell must still be legal
 if {[catch {check_placement -verbose -report_file_name $reports/5_2_eco_check.rpt} message]} {
     error "check_placement: $message"
 }
+report_cells 5_2_eco
+
+# With new cells this session's database is the result; with swaps alone a fresh copy of the routed
+# database takes them, since this session has dropped the swapped cells' wires
+if {[dict size $plan] || [llength $heavy_ties]} {
+    write_db $out/5_2_eco.odb
+} else {
+    set log $::env(FLOW_OUT)/logs/5_2_eco_swap.log
+    exec env ECO_SWAPS=$out/5_2_eco_swaps.txt FLOW_OUT=$::env(FLOW_OUT) FLOW_THREADS=$::env(FLOW_THREADS) \
+        openroad -no_init -no_splash -exit [file join [file dirname $extract_script] eco_swap.tcl] >& $log
+    puts [exec grep Applied $log]
+}
+
+# Time the result on its own extraction
+step "extraction of the result"
+extract_and_read $out/5_2_eco.odb 5_2_eco
+report_corners "after the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_2_eco_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_2_eco_hold_fast.rpt
-report_cells 5_2_eco
-write_db $out/5_2_eco.odb

@@ -84,3 +84,35 @@ Runs
      -
      -
      - 9,641 cells + 3,230 macros
+   * - ``route-signoff.rst``, global route of run 13
+     - global route
+     - -93.2 (estimated)
+     - -1,850.7
+     - +1.8 (SS), -0.9 (FF)
+     - 0
+     -
+     -
+   * - ``route-signoff.rst``, detailed route
+     - detailed route
+     - -107.1 (extracted)
+     - -3,011.3
+     - -17.6 (SS), -17.0 (FF)
+     - 0
+     - 0
+     - 14,705 cells with fill + 3,230 macros
+   * - ``route-signoff.rst``, flavor-swap ECO, final database
+     - GDS, sign-off run
+     - -66.8
+     - -329.4
+     - -17.6 (SS), -10.1 (TT), -17.0 (FF)
+     - 0
+     - 0 (46 of 228 windows)
+     - 14,705 cells with fill + 3,230 macros
+   * - ``route-signoff.rst``, ECO with hold buffers and tie copies
+     - ECO detailed route stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -

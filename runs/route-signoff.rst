@@ -76,7 +76,10 @@ Sign-off
 database, both modes, every group (``build/signoff/full``). The pending list
 still held its rows from before routing, so every check whose items all
 passed failed on a stale row ("nothing fails under the pending row"); those
-rows are removed since. The results by check:
+rows are removed since, and a run of the affected checks on the same
+database (``--only antenna,placement,grid,structure,crossings,lvs,parasitics,
+corners,routing,macros,electrical``) then gave 9 passed, electrical open and
+antenna not applicable. The results by check:
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,10 @@ SIGNOFF FAIL. Its real misses are setup and hold slack, slew on one tie net,
 and the gate-level, power and IR checks, which could not bind the netlists'
 bit-blasted ports. Every other check's items passed; those checks failed only
 because `signoff/pending` still held their rows from before routing. The
-pending list has since been cut to the real misses.
+pending list has since been cut to the real misses, and a run of the affected
+checks on the same database (`--only antenna,placement,grid,structure,
+crossings,lvs,parasitics,corners,routing,macros,electrical`) gave 9 passed,
+electrical open and antenna not applicable.
 
 ## RTL freeze
 

@@ -24,9 +24,10 @@ with every group in both modes. The misses are listed below and, each with
 its figure, in `signoff/pending`.
 
 The first complete run (`runs/route-signoff.rst`, `build/signoff/full`) ended
-SIGNOFF FAIL. Its real misses are setup and hold slack, slew on one tie net,
-and the gate-level, power and IR checks, which could not bind the netlists'
-bit-blasted ports. Every other check's items passed; those checks failed only
+SIGNOFF FAIL. Its real misses are setup and hold slack, clock slew behind the
+leaf-gate copies, slew on one tie net, and the gate-level, power and IR
+checks, which could not bind the netlists' bit-blasted ports. Its figures are
+recorded in `runs/signoff.csv`. Every other check's items passed; those checks failed only
 because `signoff/pending` still held their rows from before routing. The
 pending list has since been cut to the real misses, and a run of the affected
 checks on the same database (`--only antenna,placement,grid,structure,
@@ -52,6 +53,7 @@ scripts of the commit that carries this README, unless a row says otherwise.
 | setup at SS, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | -66.8 ps, TNS -0.33 ns, 12 endpoints (`credit.credit_next_ok`, entry table rows); met at FF (+363.4 ps) | sign-off `slack` |
 | hold, extracted | 0 ps at SS, TT and FF | -17.6 ps SS (18 endpoints), -10.1 ps TT (16), -17.0 ps FF (166) | sign-off `slack` |
 | skew over every `clk` sink | 80 ps at each corner | 101.0 ps SS, 56.8 ps FF on extracted wires (69.7 / 37.5 ps on placement estimates) | `make measure_skew` |
+| clock slew | Liberty's and the specification's limits | 140.8 ps at TT against 60 ps on 176 of 9,280 register clock pins | sign-off `clocks` |
 | cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 52,678 synthesized; 71,144 routed with taps and fill aside (about 10,600 hold buffers and 1,856 clock delay buffers) | `runs/synth-entry-count.rst`, `runs/route-signoff.rst` |
 | outline | 1.6:1, 53% utilization | 182.790 x 114.210 um die; 53.0% at floorplan, 65.3% final | `make measure_utilization` |
 | Vt mix | SLVT at most 32% of standard cells | 6.54% (RVT 92.7%, LVT 0.7%) | `make measure_vt_mix` |
@@ -87,7 +89,8 @@ Open, each in `signoff/pending` with its figure:
 
 - setup at SS (-66.8 ps) and hold at every corner (down to -17.6 ps); the
   routed hold fix stopped on a pin left without an access point (DRT-1231);
-- skew on extracted wires, 101.0 ps at SS;
+- skew on extracted wires, 101.0 ps at SS, and clock slew of 140.8 ps at TT
+  (limit 60 ps) on 176 register clock pins behind the leaf-gate copies;
 - slew on one tie cell that drives 784 loads, which placement's tie split
   left whole;
 - sign-off's gate-level simulation, power and IR, which cannot bind the

@@ -45,8 +45,9 @@ table's rows are the worst setup paths of every run.
 
 ## Targets and results
 
-The figures come from the runs named, on the RTL of `bab6e9a` and the flow
-scripts of the commit that carries this README, unless a row says otherwise.
+The figures come from the runs named, on the RTL of `bab6e9a`, the
+testbench of `fc09d67` and the flow scripts and constraints of `b908267`,
+all unchanged since.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |

@@ -232,3 +232,95 @@ proc clock_spread {clock} {
     }
     return $spread
 }
+
+# Leave scan enable free, so that the shift paths between neighbouring flops get hold repair
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# Report worst setup and hold slack and setup TNS at each corner, in ps
+proc report_corners {label} {
+    set handle [open $::timing_report a]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# Report the spread of arrivals over every sink of each clock at each corner
+proc report_skew {label} {
+    set handle [open $::timing_report a]
+    foreach clock {clk aon_clk} {
+        dict for {corner range} [clock_spread $clock] {
+            lassign $range late early
+            set skew [expr {$late - $early}]
+            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps%s" $label $clock $corner $early $late $skew \
+                [expr {$skew > $::cts_skew_target ? ", over the $::cts_skew_target ps target" : ""}]]
+            puts $line
+            puts $handle $line
+        }
+    }
+    close $handle
+}
+
+# Split the nets of tie cells with more loads than fanout into groups of nearby loads, each with a tie of its own
+proc split_ties {fanout keep} {
+    set block [ord::get_db_block]
+    set heavy {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] || [$inst getName] in $keep} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] > $fanout} {
+            lappend heavy [list $inst $output $loads]
+        }
+    }
+    set added 0
+    set touched {}
+    foreach entry $heavy {
+        lassign $entry tie output loads
+        set net [$output getNet]
+        lappend touched $net
+        # Order the loads along columns 5 um wide, so that each group lies close together
+        set column [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set points {}
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            lappend points [list $iterm [expr {[$box xMin] / $column}] [$box yMin]]
+        }
+        set loads [lmap point [lsort -integer -index 1 [lsort -integer -index 2 $points]] {lindex $point 0}]
+        set groups {}
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            lappend groups [lrange $loads $first [expr {$first + $fanout - 1}]]
+        }
+        set box [[lindex [lindex $groups 0] 0] getBBox]
+        $tie setLocation [$box xMin] [$box yMin]
+        foreach group [lrange $groups 1 end] {
+            set name "[$tie getName]_split[incr added]"
+            set copy [odb::dbInst_create $block [$tie getMaster] $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            lappend touched $copy_net
+            [lindex [lmap iterm [$copy getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            set box [[lindex $group 0] getBBox]
+            $copy setLocation [$box xMin] [$box yMin]
+            $copy setPlacementStatus PLACED
+        }
+        foreach iterm [lindex $groups 0] {
+            if {[$iterm getNet] ne $net} {
+                error "split_ties: [$iterm getName /] left its tie"
+            }
+        }
+    }
+    puts "Tie split: [llength $heavy] tie cells over $fanout loads, $added copies added"
+    return $touched
+}

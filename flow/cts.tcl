@@ -8,50 +8,16 @@ set_parasitics
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
-# Leave scan enable free, so that the shift paths between neighbouring flops get hold repair
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports $::scan_enable_port]
-}
 free_scan_enable
-
-# Report worst setup and hold slack and setup TNS at each corner, in ps
-proc report_corners {label file} {
-    set handle [open $file a]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-        puts $line
-        puts $handle $line
-    }
-    close $handle
-}
-
-# Report the spread of arrivals over every sink of each clock at each corner
-proc report_skew {label file} {
-    set handle [open $file a]
-    foreach clock {clk aon_clk} {
-        dict for {corner range} [clock_spread $clock] {
-            lassign $range late early
-            set skew [expr {$late - $early}]
-            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps%s" $label $clock $corner $early $late $skew \
-                [expr {$skew > $::cts_skew_target ? ", over the $::cts_skew_target ps target" : ""}]]
-            puts $line
-            puts $handle $line
-        }
-    }
-    close $handle
-}
-set timing_report $reports/4_cts_timing.txt
+set timing_report $reports/4_1_cts_timing.txt
 file delete $timing_report
 
-# Split a list of pins into groups of at most limit by halving the longer side of their bounding box
-proc split_pins {iterms limit} {
-    if {[llength $iterms] <= $limit} {
+# Split a list of pins into groups of at most limit pins and span um by halving the longer side of their bounding box
+proc split_pins {iterms limit span} {
+    if {[llength $iterms] < 2} {
         return [list $iterms]
     }
     set points {}
@@ -61,10 +27,16 @@ proc split_pins {iterms limit} {
     }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $limit && $width + $height <= $span * $::dbu} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_pins [lrange $sorted $half end] $limit]]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_pins [lrange $sorted $half end] $limit $span]]
 }
 
 # Return the centre of a group of pins' instances
@@ -90,7 +62,7 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm GCLK]
     set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     $inst swapMaster $gate_master
-    set groups [split_pins $loads $gate_group_size]
+    set groups [split_pins $loads $gate_group_size $gate_group_span]
     $inst setLocation {*}[centre [lindex $groups 0]]
     if {[llength $groups] < 2} continue
     incr split_gates
@@ -243,7 +215,7 @@ proc delay_branches {net target step above} {
         if {[$iterm isOutputSignal]} continue
         set name [string map {\\ {}} [$iterm getName /]]
         if {![dict exists $latest $name] || [dict get $latest $name] < -1e8} continue
-        set count [expr {int(floor(($target - [dict get $latest $name] - $above) / $step))}]
+        set count [expr {int(round(($target - [dict get $latest $name] - $above) / $step))}]
         if {$count > 0} {
             delay_pin $iterm $count
             incr added $count
@@ -287,8 +259,8 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 free_scan_enable
 estimate_parasitics -placement
-report_corners "after the tree" $timing_report
-report_skew "after the tree" $timing_report
+report_corners "after the tree"
+report_skew "after the tree"
 report_cells 4_1_cts
 write_db $out/4_1_cts.odb
 

@@ -13,46 +13,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
 
-# Leave scan enable free, so that the shift paths between neighbouring flops get hold repair
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports $::scan_enable_port]
-}
 free_scan_enable
-
-# Report worst setup and hold slack and setup TNS at each corner, in ps
-proc report_corners {label file} {
-    set handle [open $file a]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-        puts $line
-        puts $handle $line
-    }
-    close $handle
-}
-
-# Report the spread of arrivals over every sink of each clock at each corner
-proc report_skew {label file} {
-    set handle [open $file a]
-    foreach clock {clk aon_clk} {
-        dict for {corner range} [clock_spread $clock] {
-            lassign $range late early
-            set skew [expr {$late - $early}]
-            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps%s" $label $clock $corner $early $late $skew \
-                [expr {$skew > $::cts_skew_target ? ", over the $::cts_skew_target ps target" : ""}]]
-            puts $line
-            puts $handle $line
-        }
-    }
-    close $handle
-}
 set timing_report $reports/4_cts_timing.txt
 file delete $timing_report
 estimate_parasitics -placement
-report_corners "before repair" $timing_report
+report_corners "before repair"
 
 # Repair slew and capacitance, which the gate copies' shared enables need, then setup, then hold at both corners
 step "design repair"
@@ -64,7 +29,7 @@ step "setup repair"
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 set sta_crpr_enabled 1
-report_corners "after setup repair" $timing_report
+report_corners "after setup repair"
 write_db $out/4_2_cts_setup.odb
 
 # Hold repair takes the derate off the clock network and a margin in its place, with pessimism removal
@@ -79,7 +44,7 @@ set sta_crpr_enabled 1
 read_constraints constraints/func.sdc
 free_scan_enable
 estimate_parasitics -placement
-report_corners "after hold repair" $timing_report
+report_corners "after hold repair"
 
 # Delay the endpoints that the real analysis still finds short
 step "hold fix by endpoint"
@@ -105,8 +70,8 @@ if {[llength $failures]} {
 
 # Report timing, skew and paths at both corners
 step "reports"
-report_corners "after repair" $timing_report
-report_skew "after repair" $timing_report
+report_corners "after repair"
+report_skew "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/4_cts_hold_fast.rpt
 report_cells 4_cts

@@ -12,22 +12,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Report worst setup and hold slack and setup TNS at each corner, in ps
 set timing_report $reports/5_2_eco_timing.txt
 file delete $timing_report
-proc report_corners {label} {
-    set handle [open $::timing_report a]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-        puts $line
-        puts $handle $line
-    }
-    close $handle
-}
 
 # Time the routed wires at each corner from a SPEF, as sign-off does. The SPEF comes from a separate
 # session, since extraction drops the router's patches from the database in memory.
@@ -68,31 +54,14 @@ close $swap_file
 # Delay the endpoints still short of hold on the extracted wires, then route the touched nets again
 step "hold fix"
 set eco_index_base 900000
-set eco_tie_fanout 8
-set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
 
-# Find the tie cells with more loads than one can drive. The synthesized netlist has a single high tie
-# for the register files' write masks and the synchronizers' unused sets, 3.9 pF in all.
-set heavy_ties {}
-foreach inst [$block getInsts] {
-    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] > $eco_tie_fanout} {
-        lappend heavy_ties $inst
-    }
-}
-puts "[llength $heavy_ties] tie cells over $eco_tie_fanout loads"
-
-# New cells are left out unless FLOW_ECO_CELLS=1. With them, the detailed route of the ECO stopped on a pin
-# that the new cells left without an access point (DRT-1231), so by default the ECO swaps flavors alone.
-if {!([info exists ::env(FLOW_ECO_CELLS)] && $::env(FLOW_ECO_CELLS))} {
-    puts "New cells left out: [dict size $plan] hold endpoints and [llength $heavy_ties] tie cells stay as they are"
+# New cells can be left out with FLOW_ECO_CELLS=0, which leaves the ECO to flavor swaps alone
+if {[info exists ::env(FLOW_ECO_CELLS)] && !$::env(FLOW_ECO_CELLS)} {
+    puts "New cells left out: [dict size $plan] hold endpoints stay as they are"
     set plan {}
-    set heavy_ties {}
 }
 
-if {[dict size $plan] || [llength $heavy_ties]} {
+if {[dict size $plan]} {
     set touched {}
     dict for {name entry} $plan {
         dict set touched [[sta::sta_to_db_pin [lindex $entry 0]] getNet] 1
@@ -107,36 +76,6 @@ if {[dict size $plan] || [llength $heavy_ties]} {
         }
     }
     detailed_placement
-
-    # Give each run of loads along a tie's net, in instance and pin order, a tie of its own beside it
-    set new_ties 0
-    foreach tie $heavy_ties {
-        set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set net [$output getNet]
-        dict set touched $net 1
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list [$iterm getName /] $iterm]
-            }
-        }
-        set loads [lmap pair [lsort -dictionary -index 0 $loads] {lindex $pair 1}]
-        for {set first $eco_tie_fanout} {$first < [llength $loads]} {incr first $eco_tie_fanout} {
-            set name "[$tie getName]_split[incr new_ties]"
-            set copy [odb::dbInst_create $block [$tie getMaster] $name]
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            [lindex [lmap iterm [$copy getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $copy_net
-            set group [lrange $loads $first [expr {$first + $eco_tie_fanout - 1}]]
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            set box [[lindex $group 0] getBBox]
-            $copy setLocation [$box xMin] [$box yMin]
-            $copy setPlacementStatus PLACED
-        }
-    }
-    puts "Added $new_ties tie cells"
     global_connect
     # Number the new buffers apart from those of earlier stages, so that only their nets are routed again
     set hold_fix_index $eco_index_base
@@ -153,18 +92,49 @@ if {[dict size $plan] || [llength $heavy_ties]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    # Route the nets of each new cell's neighbours again too. With their wires kept, the router found no
+    # access point on a neighbour's pin that the new cell had crowded (DRT-1231).
+    set new_cells [lmap inst [$block getInsts] {
+        expr {[regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $eco_index_base ? $inst : [continue]}}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round($eco_neighbour_reach * $dbu)}]
+    set bin [expr {2 * $dbu}]
+    array unset cells_at
     foreach inst [$block getInsts] {
-        if {([regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $eco_index_base) || [string match *_split* [$inst getName]] && [regexp {^TIE} [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            lappend cells_at([$box yMin],$x) $inst
+        }
+    }
+    set neighbours {}
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+            for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+                if {![info exists cells_at($y,$x)]} continue
+                foreach other $cells_at($y,$x) {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+                        dict set neighbours $other 1
+                    }
                 }
             }
         }
     }
+    set rerouted 0
+    foreach inst [concat $new_cells [dict keys $neighbours]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    puts "[llength $new_cells] new cells, [dict size $neighbours] cells beside them, $rerouted more nets to route again"
 }
-if {[dict size $plan] || [llength $heavy_ties]} {
+if {[dict size $plan]} {
     global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
     filler_placement $fill_cells
     global_connect
@@ -189,7 +159,7 @@ report_cells 5_2_eco
 
 # With new cells this session's database is the result; with swaps alone a fresh copy of the routed
 # database takes them, since this session has dropped the swapped cells' wires
-if {[dict size $plan] || [llength $heavy_ties]} {
+if {[dict size $plan]} {
     write_db $out/5_2_eco.odb
 } else {
     set log $::env(FLOW_OUT)/logs/5_2_eco_swap.log

@@ -25,15 +25,9 @@ set_clock_latency -$root_gate_latency $root_gate_pins
 puts "Clock gate budgets: [llength $gate_pins] leaf gates at -$gate_latency ps, [llength $root_gate_pins] root gates at -$root_gate_latency ps"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Split the tie cells' fanout
-step "ties, buffers and ports"
-foreach tie [list $tie_low_cell $tie_high_cell] {
-    lassign $tie cell pin
-    repair_tie_fanout -separation 2 [get_full_name [lindex [get_lib_pins */$cell/$pin] 0]]
-}
-
 # Take out the buffers that ABC added for its own delay model, and buffer the ports.
 # Until timing repair, buffers come in the default flavor only.
+step "buffers and ports"
 set_dont_use $dont_use_cells
 set fast_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
@@ -43,6 +37,13 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer_cell 0]
 # Place for timing with ideal clocks
 step "global placement"
 global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Give every group of nearby tie loads its own tie. Synthesis leaves one high tie for the register files'
+# write masks and the synchronizers' sets (784 loads), which repair_design does not split.
+# The scan inputs' tie stays whole, since scan stitching takes its loads.
+step "tie split"
+split_ties $tie_fanout {scan_in_tie}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize

@@ -12,30 +12,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Report worst setup and hold slack and setup TNS at each corner, in ps
 set timing_report $reports/5_route_timing.txt
 file delete $timing_report
-proc report_corners {label} {
-    set handle [open $::timing_report a]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line [format "%-24s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-        puts $line
-        puts $handle $line
-    }
-    foreach clock {clk aon_clk} {
-        dict for {corner range} [clock_spread $clock] {
-            lassign $range late early
-            set line [format "%-24s %-7s %-5s latency %6.1f to %6.1f ps  skew %6.1f ps" $label $clock $corner $early $late [expr {$late - $early}]]
-            puts $line
-            puts $handle $line
-        }
-    }
-    close $handle
-}
 
 # Draw the routing congestion of the global route
 proc draw_congestion {file} {
@@ -57,15 +35,16 @@ if {[catch {global_route -guide_file $out/5_route.guide -congestion_iterations 5
 draw_congestion $reports/5_route_congestion.png
 estimate_parasitics -global_routing
 report_corners "global route"
+report_skew "global route"
 
 # Repair hold misses that the routed wires bring, routing the changed nets again
-if {$grt_repair_hold && [sta::worst_slack_cmd min] < 0} {
+if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $grt_hold_margin} {
     step "hold repair at global route"
     # A legalization first sets up the placer's grid, which insert_buffer needs for its new cells
     detailed_placement
     global_route -start_incremental
     for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
-        set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
+        set plan [hold_fix_plan $grt_hold_margin $hold_fix_step $hold_fix_setup_reserve]
         if {![dict size $plan]} break
         puts "Hold fix pass $pass: [hold_fix_apply $plan $hold_fix_buffer] buffers"
         estimate_parasitics -global_routing
@@ -75,6 +54,7 @@ if {$grt_repair_hold && [sta::worst_slack_cmd min] < 0} {
     global_connect
     estimate_parasitics -global_routing
     report_corners "global route, repaired"
+    report_skew "global route, repaired"
 }
 
 # Check antennas by the technology's rules, and repair any
@@ -110,6 +90,7 @@ step "extraction and reports"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 report_corners "detailed route"
+report_skew "detailed route"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_route_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew net} -digits 1 > $reports/5_route_hold_fast.rpt
 set handle [open $timing_report a]

@@ -117,9 +117,20 @@ proc port_buffer {name port input output} {
     return $inst
 }
 
+# Find one bit of a bus port, whether the netlist keeps the bus or names each bit
+proc bus_port {name bit} {
+    foreach candidate [list "$name\[$bit\]" "$name\\\[$bit\\\]"] {
+        set port [$::block findBTerm $candidate]
+        if {$port ne "NULL"} {
+            return $port
+        }
+    }
+    return NULL
+}
+
 # Free the scan outputs from the shared tie, whose other loads keep it
 step "stitching"
-set tied [[$block findBTerm "scan_out\\\[0\\\]"] getNet]
+set tied [[bus_port scan_out 0] getNet]
 $tied rename scan_out_tie
 set scan_in_tie [$block findNet scan_in_tie]
 
@@ -128,8 +139,8 @@ set record [open $out/scan_chains.txt w]
 puts $record "# chain clock scan_in scan_out length inverting"
 set lengths {}
 foreach {chain clock insts} $chains {
-    set in_port [$block findBTerm "scan_in\\\[$chain\\\]"]
-    set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set in_port [bus_port scan_in $chain]
+    set out_port [bus_port scan_out $chain]
     if {$in_port eq "NULL" || $out_port eq "NULL" || [llength $insts] == 0} {
         error "chain $chain: missing port or no flops"
     }
@@ -172,7 +183,7 @@ puts "Stitched [llength $lengths] chains, [tcl::mathop::+ {*}$lengths] flops, le
 # Check every chain by walking it back from its scan output
 step "chain check"
 foreach {chain clock insts} $chains {
-    set net [[[$block findBTerm "scan_out\\\[$chain\\\]"] getNet] getName]
+    set net [[[bus_port scan_out $chain] getNet] getName]
     set walked 0
     set net [$block findNet $net]
     while 1 {
@@ -198,7 +209,7 @@ foreach {chain clock insts} $chains {
             error "chain $chain: $master [$driver getName] on the chain"
         }
     }
-    if {$walked != [llength $insts] || [lindex [$net getBTerms] 0] eq "" || [[lindex [$net getBTerms] 0] getName] ne "scan_in\\\[$chain\\\]"} {
+    if {$walked != [llength $insts] || [lindex [$net getBTerms] 0] eq "" || [lindex [$net getBTerms] 0] ne [bus_port scan_in $chain]} {
         error "chain $chain: walked $walked flops back to [$net getName], expected [llength $insts] and its scan input"
     }
 }

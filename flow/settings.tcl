@@ -109,6 +109,8 @@ set place_setup_margin 80
 set place_repair_tns 10
 set place_repair_passes 20
 set utilization_max_placed 0.75
+# Loads on one tie cell after the split
+set tie_fanout 8
 
 # Scan stitching
 # Flops are ordered along a serpentine of horizontal stripes ten rows high, which keeps the hop between neighbours short.
@@ -125,13 +127,17 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_skew_target 80
 # Leaf clock gates are copied, one for each group of nearby registers, before the tree is built
 set gate_clone_cell ICGx4_ASAP7_75t_R
+# A group is also split while its registers span more than gate_group_span um (half perimeter).
+# Groups of 18 spread over 113 um along the entry table gave 141 ps of clock slew at TT.
 set gate_group_size 20
+set gate_group_span 30.0
 set macro_clock_pins {wclk rclk}
-# Branches are balanced by chains of delay buffers at the highest pin that leaves no sink late
+# Branches are balanced by chains of delay buffers at the highest pin, each chain rounded to the nearest
+# whole buffer, so that a sink ends at most half a step late or early
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 36.0
 set balance_tolerance 40.0
-set balance_passes 4
+set balance_passes 6
 set cts_hold_margin 15
 set cts_setup_margin 0
 set cts_repair_tns 10
@@ -147,11 +153,15 @@ set hold_fix_passes 2
 set grt_layer_adjustment 0.25
 set drt_end_iteration 64
 
-# Routed ECO: flavor swaps only, which leave the routing as it is
+# Routed ECO: flavor swaps, which leave the routing as it is, and hold buffers, whose neighbours within
+# eco_neighbour_reach um in their own and the adjacent rows are routed again
+set eco_neighbour_reach 1.0
 set eco_setup_margin 0
 set eco_repair_passes 10
 # Hold repair after global routing can be left out of a trial run with FLOW_GRT_REPAIR_HOLD=0
 set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FLOW_GRT_REPAIR_HOLD) : 1}]
+# Hold margin at global route. Extracted wires read hold up to 18 ps worse than the global route's estimate.
+set grt_hold_margin 20
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Final

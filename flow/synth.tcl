@@ -92,7 +92,7 @@ opt_clean -purge
 # Tie constants and buffer feed-throughs
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}$pass_buffer_cell
-splitnets -ports
+splitnets
 opt_clean -purge
 check -assert -mapped
 

@@ -38,13 +38,19 @@ open(sys.argv[2], "w").write(text)
 print(f"reset_flop_without_reset: {name} D {data.group(1).strip()} -> ~{output.group(1).strip()}")
 PY
 
+# Indent the faulty netlist's log, so that its FIGURE and FAIL lines are not taken for the result of
+# the check on the netlist itself
+show_check() {
+  sed 's/^/  [faulty] /' "$work/check.log"
+}
+
 # Run the check, which must fail on fc_ready
 if "$root/tests/reset/check_reset.sh" "$work/faulty.v" "$work/check" > "$work/check.log" 2>&1; then
-  cat "$work/check.log"
+  show_check
   echo "FAIL reset_flop_without_reset: the check passed a flop without reset"
   exit 1
 fi
-cat "$work/check.log"
+show_check
 if ! grep -q "^FAIL .* fc_ready is [xz]" "$work/check.log"; then
   echo "FAIL reset_flop_without_reset: the check failed, but did not report fc_ready unknown"
   exit 1

@@ -36,13 +36,19 @@ for name, pins in flops:
 open(sys.argv[2], "w").write(text)
 PY
 
+# Indent the faulty netlist's log, so that its FIGURE and FAIL lines are not taken for the result of
+# the check on the netlist itself
+show_check() {
+  sed 's/^/  [faulty] /' "$work/check.log"
+}
+
 # Run the check, which must fail on the outputs held low in reset
 if "$root/tests/reset/check_reset.sh" "$work/faulty.v" "$work/check" > "$work/check.log" 2>&1; then
-  cat "$work/check.log"
+  show_check
   echo "FAIL reset_sync_without_clear: the check passed a core reset that never asserts"
   exit 1
 fi
-cat "$work/check.log"
+show_check
 if ! grep -q "^FAIL .* in reset: {xbar_ready, xbar_accept, link_valid, fc_ready}" "$work/check.log"; then
   echo "FAIL reset_sync_without_clear: the check failed, but not on the outputs held low in reset"
   exit 1

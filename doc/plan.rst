@@ -124,11 +124,14 @@ queue, no older posted request of its VC that it must wait for) and whether
 its next entry may go once the head has issued. Because a TLP's only possible
 blocker is the head of its own queue or of its VC's posted queue, this per-queue
 form covers every "ready once its one blocker issues" case. Per-queue
-registers hold the credit needs of each queue's head and next entry, and the
+registers hold the credit needs of each queue's first three entries, and the
 credit unit registers, per queue, whether the head fits and whether the next
-entry fits once the head has gone (finding R12). The scheduler registers, for
-each pointer value that the pick can leave behind, the order in which the WRR
-table visits the VCs.
+entry fits once the head has gone (finding R12). The third need is kept so
+that, in the cycle after an issue, the next need comes from a register and
+not from a scan of the age matrix, whose path into the credit check missed
+setup by 43 ps after the clock tree (``runs/second-signoff.rst``). The
+scheduler registers, for each pointer value that the pick can leave behind,
+the order in which the WRR table visits the VCs.
 
 In the issue cycle the credit gate selects one of the two credit results per
 queue by the previous pick, the registered VC order picks the VC, the type

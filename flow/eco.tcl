@@ -53,10 +53,12 @@ close $swap_file
 
 # Delay the endpoints still short of hold on the extracted wires, then route the touched nets again
 step "hold fix"
-set eco_index_base 900000
+set plan [hold_fix_plan $hold_fix_margin $hold_fix_step $hold_fix_setup_reserve]
 
-# New cells can be left out with FLOW_ECO_CELLS=0, which leaves the ECO to flavor swaps alone
-if {[info exists ::env(FLOW_ECO_CELLS)] && !$::env(FLOW_ECO_CELLS)} {
+# New cells are left out unless FLOW_ECO_CELLS=1. With them, the detailed route of the ECO stopped on a
+# pin left without an access point (DRT-1231), even with the nets of 21,850 neighbouring cells routed again,
+# so by default the ECO swaps flavors alone and hold is closed at global route.
+if {!([info exists ::env(FLOW_ECO_CELLS)] && $::env(FLOW_ECO_CELLS))} {
     puts "New cells left out: [dict size $plan] hold endpoints stay as they are"
     set plan {}
 }
@@ -77,8 +79,7 @@ if {[dict size $plan]} {
     }
     detailed_placement
     global_connect
-    # Number the new buffers apart from those of earlier stages, so that only their nets are routed again
-    set hold_fix_index $eco_index_base
+    set hold_fix_added {}
     puts "Hold fix: [hold_fix_apply $plan $hold_fix_buffer] buffers"
     detailed_placement
     foreach inst $locked {
@@ -94,8 +95,7 @@ if {[dict size $plan]} {
     }
     # Route the nets of each new cell's neighbours again too. With their wires kept, the router found no
     # access point on a neighbour's pin that the new cell had crowded (DRT-1231).
-    set new_cells [lmap inst [$block getInsts] {
-        expr {[regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $eco_index_base ? $inst : [continue]}}]
+    set new_cells $hold_fix_added
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {round($eco_neighbour_reach * $dbu)}]
     set bin [expr {2 * $dbu}]

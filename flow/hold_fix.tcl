@@ -37,11 +37,18 @@ proc hold_fix_plan {margin step_ps setup_reserve} {
     return $kept
 }
 
-# Put the planned chains in front of each endpoint
+# Put the planned chains in front of each endpoint. Buffers are numbered on from the highest
+# hold_fix_N already in the database, and each session's new buffers are kept in hold_fix_added.
 proc hold_fix_apply {plan buffer_cell} {
-    global hold_fix_index
+    global hold_fix_index hold_fix_added
+    set block [ord::get_db_block]
     if {![info exists hold_fix_index]} {
         set hold_fix_index 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $hold_fix_index} {
+                set hold_fix_index $index
+            }
+        }
     }
     set added 0
     dict for {name entry} $plan {
@@ -50,6 +57,11 @@ proc hold_fix_apply {plan buffer_cell} {
             incr hold_fix_index
             insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
                 -buffer_name hold_fix_$hold_fix_index -net_name hold_fix_net_$hold_fix_index
+            set buffer [$block findInst hold_fix_$hold_fix_index]
+            if {$buffer eq "NULL"} {
+                error "hold fix: insert_buffer did not create hold_fix_$hold_fix_index"
+            }
+            lappend hold_fix_added $buffer
             incr added
         }
     }

@@ -37,10 +37,23 @@ estimate_parasitics -global_routing
 report_corners "global route"
 report_skew "global route"
 
-# Repair hold misses that the routed wires bring, routing the changed nets again
+# Repair setup, then hold, on the global route's wires, routing the changed nets again. Setup read
+# about 60 ps worse here than on the placement's estimates. Pessimism removal is off while repairing, as after the tree.
+step "repair at global route"
+# A legalization first sets up the placer's grid, which insert_buffer needs for its new cells
+detailed_placement
+global_route -start_incremental
+estimate_parasitics -global_routing
+set sta_crpr_enabled 0
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+set sta_crpr_enabled 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_setup.rpt
+global_connect
+estimate_parasitics -global_routing
+report_corners "global route, setup repaired"
 if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $grt_hold_margin} {
     step "hold repair at global route"
-    # A legalization first sets up the placer's grid, which insert_buffer needs for its new cells
     detailed_placement
     global_route -start_incremental
     for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
@@ -53,9 +66,9 @@ if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $grt_hol
     global_route -end_incremental -congestion_report_file $reports/5_route_congestion_incremental.rpt
     global_connect
     estimate_parasitics -global_routing
-    report_corners "global route, repaired"
-    report_skew "global route, repaired"
 }
+report_corners "global route, repaired"
+report_skew "global route, repaired"
 
 # Check antennas by the technology's rules, and repair any
 step "antennas"

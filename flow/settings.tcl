@@ -160,8 +160,10 @@ set eco_setup_margin 0
 set eco_repair_passes 10
 # Hold repair after global routing can be left out of a trial run with FLOW_GRT_REPAIR_HOLD=0
 set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FLOW_GRT_REPAIR_HOLD) : 1}]
-# Hold margin at global route. Extracted wires read hold up to 18 ps worse than the global route's estimate.
-set grt_hold_margin 20
+# Setup margin of the repair at global route
+set grt_setup_margin 10
+# Hold margin at global route. With 20 ps, extracted wires still read hold 7 ps short at SS and 15 ps at FF.
+set grt_hold_margin 35
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Final

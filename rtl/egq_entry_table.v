@@ -56,6 +56,7 @@ module egq_entry_table #(
     wire [N-1:0]    age_any;
     wire [N-1:0]    dep_any;
     wire [N-1:0]    age_extra;
+    wire [N-1:0]    age_beyond;
     wire [N-1:0]    dep_extra;
     wire [N-1:0]    same_queue;
     wire [N-1:0]    posted_vc;
@@ -69,17 +70,20 @@ module egq_entry_table #(
     // Scan the matrices
     wire [N-1:0] head_now = valid & ~age_any;
     wire [N-1:0] second_now = valid & age_any & ~age_extra;
+    wire [N-1:0] third_now = valid & age_extra & ~age_beyond;
     wire [N-1:0] ready_now = head_now & ~dep_any;
     wire [N-1:0] next_now = second_now & ~dep_any;
     wire [N-1:0] wait_now = head_now & dep_any & ~dep_extra;
 
     // A row that holds nothing but current heads names a single predecessor,
-    // because each queue has one head.
+    // because each queue has one head. A row that holds nothing but heads and
+    // second entries, and at least one of the latter, names two.
     generate
         for (i = 0; i < N; i = i + 1) begin : scan
             assign age_any[i] = |age[i*N +: N];
             assign dep_any[i] = |dep[i*N +: N];
             assign age_extra[i] = |(age[i*N +: N] & ~head_now);
+            assign age_beyond[i] = |(age[i*N +: N] & ~head_now & ~second_now);
             assign dep_extra[i] = |(dep[i*N +: N] & ~head_now);
             assign rounds[i] = |dwords[8*i +: 2];
         end
@@ -116,13 +120,17 @@ module egq_entry_table #(
         end
     end
 
-    // Keep the needs of each queue's head and next entry
-    // Issue and allocation keep both exact, except that the next entry of a
-    // queue that issued last cycle is fetched from the scan in this cycle.
+    // Keep the needs of each queue's first three entries
+    // Issue and allocation keep all three exact, except in the cycle after an
+    // issue, when the next need is the third one kept before the issue and the
+    // new third need is fetched from the scan. The third need is kept a cycle
+    // ahead so that the credit check reads the next need from a register and
+    // not through the age matrix scan.
     reg  [11:0] popped;
     reg  [71:0] queue_count;
     reg  [83:0] head_need;
     reg  [83:0] next_need;
+    reg  [83:0] third_need;
     reg  [6:0]  fetched;
     wire [6:0]  alloc_need = {alloc_dwords[7:2], |alloc_dwords[1:0]};
     wire [N-1:0] in_popped;
@@ -137,11 +145,12 @@ module egq_entry_table #(
         end
     endgenerate
 
-    always @* begin : fetch_next
+    // Fetch the third entry of the queue that issued
+    always @* begin : fetch_third
         integer e;
         fetched = 7'd0;
         for (e = 0; e < N; e = e + 1)
-            fetched = fetched | ({7{second_now[e] & in_popped[e]}} & {dwords[8*e + 2 +: 6], rounds[e]});
+            fetched = fetched | ({7{third_now[e] & in_popped[e]}} & {dwords[8*e + 2 +: 6], rounds[e]});
     end
 
     always @(posedge gclk) begin
@@ -158,21 +167,25 @@ module egq_entry_table #(
             wire [5:0] count = queue_count[6*q +: 6];
             wire       add = alloc_valid && alloc_vc == QVC[1:0] && alloc_type == QTYPE[1:0];
             wire       pop = win_queue[q];
-            wire [6:0] next_held = popped[q] ? fetched : next_need[7*q +: 7];
+            wire [6:0] next_held = popped[q] ? third_need[7*q +: 7] : next_need[7*q +: 7];
+            wire [6:0] third_held = popped[q] ? fetched : third_need[7*q +: 7];
             wire [5:0] count_next = count + {5'd0, add} - {5'd0, pop};
             wire [6:0] head_next = pop ? (count > 6'd1 ? next_held : alloc_need)
                                        : (count == 6'd0 && add ? alloc_need : head_need[7*q +: 7]);
             wire [6:0] next_keep = !pop && count == 6'd1 && add ? alloc_need : next_held;
+            wire [6:0] third_keep = add && count == 6'd2 ? alloc_need : third_held;
 
             always @(posedge gclk) begin
                 if (!rst_n) begin
                     queue_count[6*q +: 6] <= 6'd0;
                     head_need[7*q +: 7] <= 7'd0;
                     next_need[7*q +: 7] <= 7'd0;
+                    third_need[7*q +: 7] <= 7'd0;
                 end else if (add | pop | popped[q]) begin
                     queue_count[6*q +: 6] <= count_next;
                     head_need[7*q +: 7] <= head_next;
                     next_need[7*q +: 7] <= next_keep;
+                    third_need[7*q +: 7] <= third_keep;
                 end
             end
 

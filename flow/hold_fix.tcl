@@ -37,18 +37,12 @@ proc hold_fix_plan {margin step_ps setup_reserve} {
     return $kept
 }
 
-# Put the planned chains in front of each endpoint. Buffers are numbered on from the highest
-# hold_fix_N already in the database, and each session's new buffers are kept in hold_fix_added.
+# Put the planned chains in front of each endpoint, and keep this session's new buffers in hold_fix_added.
+# insert_buffer makes the name unique by a suffix, so each new buffer is found as the driver of its load pin.
 proc hold_fix_apply {plan buffer_cell} {
     global hold_fix_index hold_fix_added
-    set block [ord::get_db_block]
     if {![info exists hold_fix_index]} {
         set hold_fix_index 0
-        foreach inst [$block getInsts] {
-            if {[regexp {^hold_fix_(\d+)$} [$inst getName] -> index] && $index > $hold_fix_index} {
-                set hold_fix_index $index
-            }
-        }
     }
     set added 0
     dict for {name entry} $plan {
@@ -57,9 +51,10 @@ proc hold_fix_apply {plan buffer_cell} {
             incr hold_fix_index
             insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
                 -buffer_name hold_fix_$hold_fix_index -net_name hold_fix_net_$hold_fix_index
-            set buffer [$block findInst hold_fix_$hold_fix_index]
-            if {$buffer eq "NULL"} {
-                error "hold fix: insert_buffer did not create hold_fix_$hold_fix_index"
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            if {$buffer eq "" || ![string match hold_fix_* [$buffer getName]]} {
+                error "hold fix: no new buffer drives $name"
             }
             lappend hold_fix_added $buffer
             incr added

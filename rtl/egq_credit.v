@@ -184,7 +184,7 @@ module egq_credit (
             wire        head_no_data = head_need == 6'd0;
 
             // Check the next entry against a bound formed from the head result
-            // The next entry's need arrives late from the scan and is at most 32,
+            // The next entry's need is at most 32,
             // so (left - need) mod 4096 <= 2048 reduces to a 6-bit compare:
             // any need fits for 32 <= left <= 2048, need <= left below 32, and
             // need >= left - 2048 just above 2048.

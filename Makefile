@@ -65,5 +65,6 @@ signoff:
 	$(MAKE) final FLOW_THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	MEASURE_SPEF_SLOW=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_FAST=$(FLOW_OUT)/6_final.spef POWER_SPEF=$(FLOW_OUT)/6_final.spef \
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

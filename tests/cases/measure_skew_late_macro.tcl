@@ -7,6 +7,9 @@ if {![info exists ::env(FLOW_THREADS)]} {
 }
 source flow/common.tcl
 
+# Time on the placement's estimates, since the SPEF of the final database no longer matches the edited copy
+unset -nocomplain ::env(MEASURE_SPEF_SLOW) ::env(MEASURE_SPEF_FAST)
+
 set file [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$out/6_final.odb"}]
 suppress_message STA 1111
 suppress_message STA 1140

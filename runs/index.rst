@@ -116,3 +116,27 @@ Runs
      -
      -
      -
+   * - ``second-signoff.rst``, trial on the frozen RTL, global route
+     - global route
+     - -107.0 (estimated); -48.5 after a setup repair there
+     - -2,852.8; -348.6
+     - -26.4 (SS), -28.1 (FF) before hold repair
+     - 0
+     -
+     -
+   * - ``second-signoff.rst``, entry table with the third need, after the tree and repair
+     - clock tree, repaired
+     - +12.7
+     - 0
+     - +1.9 (SS), -0.4 (FF)
+     -
+     -
+     -
+   * - ``second-signoff.rst``, routed, flavor-swap ECO, final database
+     - GDS, sign-off run
+     - +11.0
+     - 0
+     - -7.9 (SS), -7.7 (TT), -17.5 (FF)
+     - 0
+     - 0 (46 of 228 windows)
+     - 14,958 cells with fill + 3,230 macros

@@ -6,115 +6,127 @@ of one PCIe Gen5 x8 switch port. It takes TLPs from the switch crossbar on a
 SRAM macros with SEC-DED protection, keeps the PCIe producer-consumer order
 within each of four VCs, and sends them to the data-link layer as the link
 partner's flow-control credits allow. It is one flat block, `hazelwood_egq`,
-in ASAP7 at 800 MHz, with about 52,700 synthesized standard cells and twelve
+in ASAP7 at 800 MHz, with about 54,000 synthesized standard cells and twelve
 macros.
 
 ![Routed layout](doc/images/routed.png)
 
 The picture is the final database of the run recorded in
-`runs/route-signoff.rst`: the payload macros in mirrored pairs across the
+`runs/second-signoff.rst`: the payload macros in mirrored pairs across the
 middle with bank 0 at the east end, the header macros flush with the east
 edge, crossbar pins on the north edge and link pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The whole flow now runs to a routed
+The design is **not signed off**. The flow runs from RTL to a routed
 database and GDS with no router violation, and `signoff` has been run on it
-with every group in both modes. The misses are listed below and, each with
-its figure, in `signoff/pending`.
-
-The first complete run (`runs/route-signoff.rst`, `build/signoff/full`) ended
-SIGNOFF FAIL. Its real misses are setup and hold slack, clock slew behind the
-leaf-gate copies, slew on one tie net, and the gate-level, power and IR
-checks, which could not bind the netlists' bit-blasted ports. Its figures are
-recorded in `runs/signoff.csv`. Every other check's items passed; those checks failed only
-because `signoff/pending` still held their rows from before routing. The
-pending list has since been cut to the real misses, and a run of the affected
-checks on the same database (`--only antenna,placement,grid,structure,
-crossings,lvs,parasitics,corners,routing,macros,electrical`) gave 9 passed,
-electrical open and antenna not applicable.
+with every group in both modes (`runs/second-signoff.rst`,
+`build/signoff/full2`): SIGNOFF FAIL, with 24 checks passed. Setup is met at
+every corner. The misses are hold at every corner by up to 17.5 ps, slew on
+the scan-enable pins of the leaf-gate copies, clock slew at 11 register
+clock pins, and static IR drop of 7.1% against 2.4%. The full run failed on
+the last three because the pending list did not yet name them; each now
+stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit `bab6e9a` (unchanged since): `HEADER_ENTRIES` = 32,
-52,678 standard cells after synthesis, a die of 182.790 x 114.210 um (core
-178.470 x 109.890 um). From here on an RTL change needs a reason from a
-report, a review or a failing test. The first such change is already named
-below: the "next entry fits" credit scan and the header parse into the entry
-table's rows are the worst setup paths of every run.
+The RTL was frozen at commit `bab6e9a` with `HEADER_ENTRIES` = 32. One change
+has been made since, for a reason from the timing reports: the entry table
+keeps a third credit need per queue, so that the age-matrix scan no longer
+feeds the credit check (`runs/second-signoff.rst`, `doc/plan.rst`, The issue
+loop). With it, synthesis gives 53,995 standard cells, and the floorplan,
+sized for 53% utilization, grows the die from 182.790 x 114.210 um to
+183.762 x 115.020 um (core 179.442 x 110.700 um). A lock-step test compares
+the new entry table with the frozen one on every output and cycle
+(`tests/unit/entry_table/run.sh`).
 
 ## Targets and results
 
-The figures come from the runs named, on the RTL of `bab6e9a`, the
-testbench of `fc09d67` and the flow scripts and constraints of `b908267`,
-all unchanged since.
+The figures come from the run of `runs/second-signoff.rst`, made with the
+scripts, RTL and testbench of commit `9de8481`. Synthesis ran before the last
+of its commits, which changes one comment in the RTL. The own checks ran with
+the `make signoff` recipe and the case fix of the commit that carries this
+README.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| setup at SS, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | -66.8 ps, TNS -0.33 ns, 12 endpoints (`credit.credit_next_ok`, entry table rows); met at FF (+363.4 ps) | sign-off `slack` |
-| hold, extracted | 0 ps at SS, TT and FF | -17.6 ps SS (18 endpoints), -10.1 ps TT (16), -17.0 ps FF (166) | sign-off `slack` |
-| skew over every `clk` sink | 80 ps at each corner | 101.0 ps SS, 56.8 ps FF on extracted wires (69.7 / 37.5 ps on placement estimates) | `make measure_skew` |
-| clock slew | Liberty's and the specification's limits | 140.8 ps at TT against 60 ps on 176 of 9,280 register clock pins | sign-off `clocks` |
-| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 52,678 synthesized; 71,144 routed with taps and fill aside (about 10,600 hold buffers and 1,856 clock delay buffers) | `runs/synth-entry-count.rst`, `runs/route-signoff.rst` |
-| outline | 1.6:1, 53% utilization | 182.790 x 114.210 um die; 53.0% at floorplan, 65.3% final | `make measure_utilization` |
-| Vt mix | SLVT at most 32% of standard cells | 6.54% (RVT 92.7%, LVT 0.7%) | `make measure_vt_mix` |
-| clock gating | at least 92% of flops behind a gate | 99.13% (9,199 of 9,280) | `make measure_clock_gating` |
-| routing | no violation, signals on M1 to M7 | 0 router violations, 0 antenna violations; sign-off `routing`, `lvs` (trace) and `drc` (46 of 228 windows) clean | `runs/route-signoff.rst` |
+| setup at SS, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | met at SS, TT and FF in both modes; +11.0 ps at SS | sign-off `slack` |
+| hold, extracted | 0 ps at SS, TT and FF | -7.9 ps SS (8 endpoints), -7.7 ps TT (5), -17.5 ps FF (101, mostly register-file write data), both modes | sign-off `slack` |
+| skew over every `clk` sink | 80 ps at each corner | 71.8 ps SS, 44.5 ps FF on extracted wires | `make measure_skew` |
+| clock slew | Liberty's and the specification's limits | 78.1 ps at TT against 60 ps on 11 of 9,364 register clock pins (140.8 ps on 176 in the first pass) | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 113 pins over at SS, worst 0.634 ns (limit 0.32) on the SE pins of leaf-gate copies | sign-off `electrical` |
+| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 53,995 synthesized; 75,288 routed with taps and fill aside (4,656 hold buffers, 2,696 clock delay buffers) | `runs/second-signoff.rst` |
+| outline | 1.6:1, 53% utilization | 183.762 x 115.020 um die; 53.0% at floorplan, 66.8% final | `make measure_utilization` |
+| Vt mix | SLVT at most 32% of standard cells | 7.15% | `make measure_vt_mix` |
+| clock gating | at least 92% of flops behind a gate | 99.13% | `make measure_clock_gating` |
+| routing | no violation, signals on M1 to M7 | 0 router violations, 0 antenna violations; sign-off `routing`, `lvs` (trace) and `drc` (46 of 228 windows) clean | `runs/second-signoff.rst` |
 | throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, sign-off `bench` |
 | cut-through latency | at most 9 cycles | 7 cycles, from idle and awake | `test=latency` |
+| gate-level simulation | every run on the synthesized and final netlists | 24 of 24 (three random starts and all ones) | sign-off `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesized and to the RTL | proved (`equiv`); `rtl` proved with 512 of 30,190 points on random cycles | sign-off `equiv`, `rtl` |
+| equivalence | final netlist equal to synthesized and to the RTL | proved (`equiv`); `rtl` proved but for 526 of 30,442 points, which passed 20,000 random cycles | sign-off `equiv`, `rtl` |
 | scan shift | 17 chains, none broken or inverted | 17 of 17 pass on the final netlist | `make check_scan_chains` |
 | no SRAM access when idle | none in `test=idle` | none on any of the 12 macros | `make idle_sram_access` |
-| idle power | at most 15% of full-load standard-cell power | 4.58% (0.776 of 16.964 mW, TT, SPEF) | `make power_ratios` |
-| partial-load power | at most 40% of full load | 45.1% for standard cells (miss); 35.0% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
-| four-state reset | no control output unknown after reset | 18 outputs unknown on the final netlist (miss) | `make four_state_reset` |
-| IR drop | 2.4% at the workload's power | not measured: sign-off's power run could not bind the netlist | sign-off `ir` |
+| idle power | at most 15% of full-load standard-cell power | 4.55% | `make power_ratios` |
+| partial-load power | at most 40% of full load | 51.7% for standard cells (miss); 39.6% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
+| four-state reset | no control output unknown after reset | 0 unknown on the final netlist | `make four_state_reset` |
+| IR drop | 2.4% at the workload's power | 7.10% on VDD, 7.09% on VSS (49.7 mV, at the macros' supply pins), with 4 bumps a rail; map in `doc/images/ir_vdd.png` | sign-off `ir` |
+
+![IR drop on VDD, M1](doc/images/ir_vdd.png)
+
+The map shows the worst static drop on VDD at M1 in each square micron, blue
+for none and red for the worst (49.7 mV), with the macros in grey. It is
+drawn by `flow/ir_map.py` from sign-off's voltage table.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`,
 `doc/units.rst`), the review table (`doc/design_review.rst`), the two Murphi
 models (`doc/model_check.rst`), the RTL of every unit at full size, the
-testbench with its reference model (twelve runs, all passing, with every
-model counterexample a directed case), coverage and mutants in CI, the
-functional and shift-mode constraints, and the flow through synthesis,
-floorplan, scan flop swap, power grid, placement, scan stitching, clock tree,
-timing repair, routing, a routed ECO and GDS. The project's own checks exist
-for the scan shift, the four-state reset, utilization, skew, Vt mix, clock
-gating, register-file accesses in the idle run, and idle and partial-load
-power, each with a case in `tests/cases` that must fail.
+testbench with its reference model (twelve runs, all passing, on the RTL and
+on both netlists), coverage and mutants in CI, the functional and
+shift-mode constraints, and the flow through synthesis, floorplan, scan flop
+swap, power grid, placement, scan stitching, clock tree, timing repair,
+routing, a routed ECO and GDS. Setup, skew, gate-level simulation, power,
+scan shift, the four-state reset, utilization, Vt mix, clock gating, idle
+register-file accesses and idle power meet their targets. The project's own
+checks each have a case in `tests/cases` that must fail.
 
 Open, each in `signoff/pending` with its figure:
 
-- setup at SS (-66.8 ps) and hold at every corner (down to -17.6 ps); the
-  routed hold fix stopped on a pin left without an access point (DRT-1231);
-- skew on extracted wires, 101.0 ps at SS, and clock slew of 140.8 ps at TT
-  (limit 60 ps) on 176 register clock pins behind the leaf-gate copies;
-- slew on one tie cell that drives 784 loads, which placement's tie split
-  left whole;
-- sign-off's gate-level simulation, power and IR, which cannot bind the
-  netlists' bit-blasted ports (synthesis runs `splitnets -ports`);
-- partial-load standard-cell power (45.1%);
-- the four-state reset simulation of the final netlist.
+- hold at every corner, by up to 17.5 ps at FF, although hold was repaired to
+  a 35 ps margin on the global route's wires; a routed hold ECO stops on a pin
+  left without an access point (DRT-1231);
+- slew on the scan-enable pins of the leaf-gate copies (0.634 ns against
+  0.32 ns): the copies are made in the clock-tree stage and hang on
+  scan-enable nets that were buffered before them;
+- clock slew of 78.1 ps at TT (limit 60 ps) at 11 register clock pins;
+- static IR drop of 7.1% against 2.4% at full load, with only four bumps a
+  rail on the die and the macros' supply pins the worst;
+- partial-load standard-cell power (51.7%), most of it in the clock tree and
+  its delay chains, which run whenever a root gate is open.
 
-The next run starts from synthesis: keep the ports as vectors, split the tie
-fanout before placement, shorten the two RTL paths named below, and balance
-the tree on global-route parasitics.
+The next run starts from the clock tree: buffer the scan-enable nets after
+the gate split, and hold-fix the register-file write data at the fast corner
+with a margin of its own. The IR drop needs a denser grid on M8 and M9 over
+the macros, or more feed points, and starts from the power grid.
 
 ## Known weaknesses
 
-- The worst setup paths are RTL paths: the "next entry fits" credit scan
-  (`credit.credit_next_ok`) and the header parse into the entry table's age
-  and dependency rows (`ingress.line_type` to `entry_table.age` and `.dep`).
-  Placement meets them with ideal clocks only within 20 ps, so the 5% derate
-  on a 650 to 740 ps tree leaves them short after routing.
-- The clock tree is balanced with about 1,900 delay buffers on placement
-  estimates; on extracted wires the skew grows (`runs/route-signoff.rst`).
-- Partial-load power is mostly clock power: with one VC busy every root gate
-  stays open most of the time.
+- Hold on the global route's wires reads up to 20 ps better than on the
+  extracted wires at the fast corner, mostly on register-file write data,
+  and the routed ECO cannot add cells (DRT-1231).
+- The clock tree is balanced with about 2,700 delay buffers on placement
+  estimates, which raise latency to 760 ps at SS and carry a third of the
+  partial-load clock power. Chains below the leaf gates saved 9% of that
+  power but left gate enables short.
 - Only 8 bumps (4 a rail) fall on the die at the 50 um pitch.
+- The entry table's bounded formal check reaches 7 cycles at 32 entries and
+  lets allocation take only the lowest free entry; the lock-step test is the
+  main evidence, and it is not in CI (it reads the frozen revision from git).
+- The testbench's deep-queue credit case fills rows 0 to 30 of the entry
+  table, not row 31.
 - The pipeline model checks the plan's per-entry form of the issue loop, not
   the RTL's per-queue form (`doc/model_check.rst`).
 - A burst of activity shorter than one `aon_clk` cycle may not lower
@@ -124,9 +136,9 @@ the tree on global-route parasitics.
   taken back after an always-on reset, which the specification does not fix
   to the cycle; the second writes a line that is free after reset and written
   again before it is read, so no port shows it.
-- The flow's stages were run one by one with the committed scripts for the
-  figures here, with the later stages tried on copies; a clean `make signoff`
-  from an empty `build/` has not been timed end to end.
+- The stages of the recorded run were run by `make final` from synthesis in
+  one session, apart from one restart at the repair stage; a clean
+  `make signoff` from an empty `build/` has not been timed end to end.
 
 ## Using it
 
@@ -144,6 +156,7 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make final` | scan stitching, clock tree, timing repair, routing, the routed ECO, fill, netlist, SPEF and GDS |
 | `make check_scan_chains measure four_state_reset idle_sram_access power_ratios` | the project's own checks on the final database and netlist |
+| `tests/unit/entry_table/run.sh all` | the entry table's lock-step test, bounded check and wrong-table cases |
 | `make ci` | the test command: the checks that CI runs |
 | `make signoff` | the flow to GDS, `signoff run` with every group, and every own check |
 

@@ -157,18 +157,18 @@ Own checks
      - idle 0.776 mW, full load 16.964 mW, partial 7.648 mW: idle 4.58%, partial 45.09%, partial with SRAM 34.97% (estimate)
      - partial misses
    * - ``four_state_reset``
-     - 18 control outputs unknown after reset
-     - miss
+     - 0 control outputs unknown after reset (first recorded as 18, see below)
+     - pass
 
 Every bad-input case in ``tests/cases`` failed as it must (power, idle SRAM,
 reset, utilization, Vt mix, clock gating). The skew case was run without the
 SPEF, since it changes the database that the SPEF describes.
 
-The four-state miss is not understood yet. The same check passed on the
-synthesized, placed and tree netlists, and the final netlist passes the
-testbench under Verilator (every power run ended in BENCH PASS). The
-suspects are unknowns held in the copied clock gates' latches, or races
-through the delay-buffer chains in a zero-delay simulation.
+The four-state check passed on this final netlist (``FIGURE
+four_state_unknown_outputs 0``). The 18 unknown outputs first recorded here
+were read from the log of its bad-input case ``reset_sync_without_clear``,
+which prints the inner check's lines; the cases now mark those lines
+``[faulty]``.
 
 Not checked: a clean ``make signoff`` from an empty build folder; the
 hold and tie fixes on the routed database; DRC of the register files, which

@@ -208,7 +208,9 @@ went to ``runs/signoff.csv``.
 
 The run ended SIGNOFF FAIL (24 passed; failed ir, clocks, electrical; open
 slack), since the pending list held only the hold row when it started. The
-electrical, clocks and IR rows were added after it.
+electrical, clocks and IR rows were added after it, and a run of those checks
+on the same database (``--only electrical,clocks,ir,slack``,
+``build/signoff/recheck2``) gave all four OPEN, each under its row.
 
 The worst hold paths::
 

@@ -26,7 +26,8 @@ every corner. The misses are hold at every corner by up to 17.5 ps, slew on
 the scan-enable pins of the leaf-gate copies, clock slew at 11 register
 clock pins, and static IR drop of 7.1% against 2.4%. The full run failed on
 the last three because the pending list did not yet name them; each now
-stands in `signoff/pending` with its figure.
+stands in `signoff/pending` with its figure, and a run of those four checks
+on the same database gives all four OPEN.
 
 ## RTL freeze
 

@@ -523,11 +523,31 @@ that they are high is taken. The always-on side keeps running and sees the
 port busy during the reset, so ``pm_idle`` falls, and it receives the reset
 value of ``IDLE_THRESHOLD`` again.
 
-Always-on reset (``aon_rst_n`` low) clears the idle count and the handshake.
-``pm_idle`` and ``pm_sleep_ack`` are low from the first ``aon_clk`` edge after
-``aon_rst_n`` falls until the reset ends, and the core, which then
-sees no sleep request, keeps running. After it the always-on side takes the
-idle threshold from the core again.
+Always-on reset (``aon_rst_n`` low) clears the idle count and the handshake,
+and sets the idle threshold of the always-on side to 64, the reset value of
+``IDLE_THRESHOLD``. ``pm_idle`` and ``pm_sleep_ack`` are low from the first
+``aon_clk`` edge after ``aon_rst_n`` falls until the reset ends, and the core,
+which then sees no sleep request, keeps running.
+
+After the reset the always-on side takes the idle threshold from the core
+again, at a fixed edge. Number the rising edges of ``aon_clk`` from 1 at the
+first edge after ``aon_rst_n`` rises. The core sends its threshold to the
+always-on side once after each core reset and once after each write of
+``IDLE_THRESHOLD``. If it has made an even number of sends since its last
+core reset, the always-on side takes the threshold at edge 7, and if the
+number is odd, at edge 12. ``pm_idle`` is judged against 64 up to and
+including that edge, and against the value taken from the next edge on. With
+the port idle throughout, the idle count is 1 at edge 5 and grows by one at
+each edge, so ``pm_idle`` rises at edge 8 (13 for an odd number of sends), or
+at edge ``IDLE_THRESHOLD + 4`` if that is later.
+
+These edges hold when no write of ``IDLE_THRESHOLD`` and no core reset fall
+between 16 ``aon_clk`` cycles before ``aon_rst_n`` falls and the edge at which
+the threshold is taken. Writes made while an earlier value is still on its way
+are sent together once that value has been taken, and count as one send.
+Traffic before the threshold is taken opens the core's clocks, and the core
+then counts itself busy while it sees the acknowledge differ from its request,
+which can last until the threshold is taken.
 
 Requests that meet
 ------------------

@@ -31,6 +31,7 @@ include flow/flow.mk
 include flow/measure.mk
 include flow/power.mk
 include flow/reset.mk
+include flow/handoff.mk
 
 # sign-off runs
 CI_THREADS ?= 8
@@ -44,17 +45,22 @@ signoff-early: build/flow/3_place.odb
 
 # continuous integration: function, the flow through placement with its
 # checks, the floorplan targets (and a flipped macro that must fail them),
-# and the early sign-off run on the placed database
-ci: ci-function ci-flow ci-early
+# and the early sign-off run on the placed database. The function checks run
+# beside the flow, each at its own fixed thread count.
+CI_FUNCTION_THREADS ?= 6
+CI_FLOW_THREADS ?= 8
+
+ci:
+	$(MAKE) -j2 ci-function ci-early
 
 ci-function:
-	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_THREADS) --out build/signoff/ci-function
+	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_FUNCTION_THREADS) --out build/signoff/ci-function
 
 ci-flow:
-	$(MAKE) place check_floorplan check_floorplan_bad FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) place check_floorplan check_floorplan_bad FLOW_THREADS=$(CI_FLOW_THREADS)
 
 ci-early: ci-flow
-	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
+	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_FLOW_THREADS) --out build/signoff/ci-early
 
 # The whole sign-off: the flow to GDS, the command with every group in both modes, and the
 # project's own checks. Every part runs, and the target fails if any of them fails.
@@ -65,6 +71,6 @@ signoff:
 	$(MAKE) final FLOW_THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
-	MEASURE_SPEF_SLOW=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_FAST=$(FLOW_OUT)/6_final.spef POWER_SPEF=$(FLOW_OUT)/6_final.spef \
+	MEASURE_SPEF_SLOW=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_TYPICAL=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_FAST=$(FLOW_OUT)/6_final.spef POWER_SPEF=$(FLOW_OUT)/6_final.spef \
 	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

@@ -25,8 +25,8 @@ proc read_platform {} {
     foreach lib [liberty_files SS [concat $vt_default $vt_others]] {
         read_liberty $lib
     }
-    read_liberty $lib_dir/$payload_master.lib
-    read_liberty $lib_dir/$header_master.lib
+    read_liberty [macro_lib $payload_master]
+    read_liberty [macro_lib $header_master]
 }
 
 # Read a stage's database
@@ -181,23 +181,24 @@ proc check_constrained {} {
     return $failures
 }
 
-# Read the technology and the cells at the slow and fast corners; the macros have a typical view only, which serves both
-proc read_stage_corners {file} {
+# Read the technology and the cells at the slow and fast corners, or at the corners given; the macros have
+# a typical view only, which serves every corner
+proc read_stage_corners {file {corners {slow SS fast FF}}} {
     global tech_lef platform_dir lib_dir payload_master header_master vt_default vt_others
     suppress_message STA 1212
-    define_corners slow fast
+    define_corners {*}[dict keys $corners]
     read_lef $tech_lef
     foreach lef [cell_lefs [concat $vt_default $vt_others]] {
         read_lef $lef
     }
     read_lef $platform_dir/lef/$payload_master.lef
     read_lef $platform_dir/lef/$header_master.lef
-    foreach {corner process} {slow SS fast FF} {
+    foreach {corner process} $corners {
         foreach lib [liberty_files $process [concat $vt_default $vt_others]] {
             read_liberty -corner $corner $lib
         }
-        read_liberty -corner $corner $lib_dir/$payload_master.lib
-        read_liberty -corner $corner $lib_dir/$header_master.lib
+        read_liberty -corner $corner [macro_lib $payload_master]
+        read_liberty -corner $corner [macro_lib $header_master]
     }
     read_db $file
 }

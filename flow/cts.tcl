@@ -46,6 +46,25 @@ proc centre {iterms} {
     return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
+# Return the scan-enable net of one of a group's registers, if it is fed from the port through buffers only
+proc local_scan_enable {iterms} {
+    foreach iterm $iterms {
+        set pin [[$iterm getInst] findITerm SE]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        while {1} {
+            if {$::scan_enable_port in [lmap port [$net getBTerms] {$port getName}]} {
+                return [$pin getNet]
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} break
+        }
+    }
+    return ""
+}
+
 # Give each group of nearby registers its own copy of their leaf clock gate, placed among them, and make every gate strong.
 # A single gate for a register bank spread over the entry table sat up to 220 ps of tree above its registers,
 # which its enable, the end of the allocation and issue paths, could not afford.
@@ -53,6 +72,7 @@ step "leaf clock gate split"
 set gate_master [$db findMaster $gate_clone_cell]
 set split_gates 0
 set clones 0
+set local_enables 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[string match $root_gate_pattern [$inst getName]]} {
@@ -64,6 +84,11 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate_master
     set groups [split_pins $loads $gate_group_size $gate_group_span]
     $inst setLocation {*}[centre [lindex $groups 0]]
+    set scan_enable [local_scan_enable [lindex $groups 0]]
+    if {$scan_enable ne ""} {
+        [$inst findITerm SE] connect $scan_enable
+        incr local_enables
+    }
     if {[llength $groups] < 2} continue
     incr split_gates
     set index 0
@@ -72,6 +97,11 @@ foreach inst [$block getInsts] {
         set clone [odb::dbInst_create $block $gate_master $name]
         foreach pin {CLK ENA SE} {
             [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set scan_enable [local_scan_enable $group]
+        if {$scan_enable ne ""} {
+            [$clone findITerm SE] connect $scan_enable
+            incr local_enables
         }
         set clock [odb::dbNet_create $block ${name}_gclk]
         $clock setSigType CLOCK
@@ -86,6 +116,82 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Split $split_gates leaf clock gates, adding $clones copies"
+puts "$local_enables leaf gates take scan enable from the net of one of their registers"
+
+# Give the registers that have no leaf gate a leaf buffer for each group of them, so that every register
+# sits one cell below the distribution. The tree builder left eight of them on one buffer, 95 um apart.
+step "leaf buffers"
+set leaf_master [$db findMaster $leaf_buffer_cell]
+set leaf_buffers 0
+set trunk_nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match $root_gate_pattern [$inst getName]]} {
+        lappend trunk_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach net $trunk_nets {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lappend registers $iterm
+    }
+    if {![llength $registers]} continue
+    foreach group [split_pins $registers $gate_group_size $gate_group_span] {
+        set name "[$net getName]_leaf[incr leaf_buffers]"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set clock [odb::dbNet_create $block ${name}_clock]
+        $clock setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $clock
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clock
+        }
+        $buffer setLocation {*}[centre $group]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "Added $leaf_buffers leaf buffers for registers without a leaf gate"
+
+# Put the root gates, and one buffer for every sink that hangs on clk directly, side by side at the centre
+# of the leaf gates. Every branch then leaves the trunk at one point through one cell, and the trees below
+# start level, so that delay buffers are needed only for what the trees leave.
+step "root cluster"
+set leaf_x 0
+set leaf_y 0
+set leaf_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $root_gate_pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set leaf_x [expr {$leaf_x + $x}]
+    set leaf_y [expr {$leaf_y + $y}]
+    incr leaf_count
+}
+set cluster [list [expr {round($leaf_x / $leaf_count)}] [expr {round($leaf_y / $leaf_count)}]]
+set clock_net [[$block findBTerm clk] getNet]
+set direct_buffer [odb::dbInst_create $block [$db findMaster $cts_buffer] clock_direct_buffer]
+set direct_net [odb::dbNet_create $block clk_direct]
+$direct_net setSigType CLOCK
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match $root_gate_pattern [$inst getName]]} {
+        $inst setLocation {*}$cluster
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $direct_net
+    incr moved
+}
+[$direct_buffer findITerm A] connect $clock_net
+[$direct_buffer findITerm Y] connect $direct_net
+$direct_buffer setLocation {*}$cluster
+$direct_buffer setPlacementStatus PLACED
+puts [format "Root cluster at (%.1f, %.1f) um; %d direct sinks moved behind clock_direct_buffer" \
+    [expr {[lindex $cluster 0] / double($dbu)}] [expr {[lindex $cluster 1] / double($dbu)}] $moved]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -96,6 +202,7 @@ estimate_parasitics -placement
 # put 13 stages above some leaf gates and 750 ps of latency on the whole tree. The branches are balanced below instead.
 step "clock tree synthesis"
 set clock_nets [lmap port {clk aon_clk} {[[$block findBTerm $port] getNet] getName}]
+lappend clock_nets clk_direct
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
@@ -103,7 +210,9 @@ foreach inst [$block getInsts] {
         lappend clock_nets [$net getName]
     }
 }
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -sink_clustering_enable -apply_ndr none -clk_nets $clock_nets
+# Leaf gates and leaf buffers count as macro sinks to the builder, which by default hangs four of them, up to 67 um apart, on one buffer
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -sink_clustering_enable -apply_ndr none -clk_nets $clock_nets \
+    -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -246,7 +355,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     set early [tcl::mathfunc::min {*}$times]
     puts [format "Balancing pass %d: %d sinks, slow-corner arrival %.1f to %.1f ps" $pass [llength $times] $early $target]
     if {$target - $early <= $balance_tolerance} break
-    set added [delay_branches $root_net $target $balance_step 0.0]
+    # Aim at the middle of the tolerance, so that a branch within it gets no buffer
+    set added [delay_branches $root_net [expr {$target - $balance_tolerance / 2.0}] $balance_step 0.0]
     puts "Balancing pass $pass: $added delay buffers"
     if {$added == 0} break
     detailed_placement

@@ -11,9 +11,11 @@ FLOW_STAMPS := $(FLOW_OUT)/stamps
 FLOW_RUN := FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
 FLOW_OPENROAD := $(FLOW_RUN) openroad -no_init -no_splash -exit
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/macro_lib.py
 FLOW_RTL = $(sort $(wildcard rtl/*.v))
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+
+FLOW_MACRO_LIBS := $(FLOW_OUT)/macros/fakeregfile_128x64.lib $(FLOW_OUT)/macros/fakeregfile_64x64.lib
 
 FLOW_INPUTS_synth = flow/synth.tcl flow/settings.tcl $(FLOW_RTL)
 FLOW_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -44,6 +46,11 @@ eco: $(FLOW_OUT)/5_2_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 bumps: signoff/power_sources.toml
 
+# Register-file Liberty without the kit's placeholder power
+$(FLOW_OUT)/macros/%.lib: flow/macro_lib.py
+	@mkdir -p $(@D)
+	python3 flow/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # Rewrite a stage's stamp when the hash of its inputs and tools differs
 $(FLOW_STAMPS)/%: FORCE
 	@mkdir -p $(@D)
@@ -57,37 +64,37 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/synth
 
 $(FLOW_OUT)/1_synth_sync.txt: $(FLOW_OUT)/1_synth.v
 
-$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan $(FLOW_OUT)/1_synth.v
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan $(FLOW_OUT)/1_synth.v | $(FLOW_MACRO_LIBS)
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_1_floorplan.log
 
-$(FLOW_OUT)/2_2_scan_swap.odb: $(FLOW_STAMPS)/scan_swap $(FLOW_OUT)/2_1_floorplan.odb $(FLOW_OUT)/1_synth_sync.txt
+$(FLOW_OUT)/2_2_scan_swap.odb: $(FLOW_STAMPS)/scan_swap $(FLOW_OUT)/2_1_floorplan.odb $(FLOW_OUT)/1_synth_sync.txt | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(FLOW_LOGS)/2_2_scan_swap.log
 
-$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn $(FLOW_OUT)/2_2_scan_swap.odb
+$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn $(FLOW_OUT)/2_2_scan_swap.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_LOGS)/2_3_pdn.log
 
-$(FLOW_OUT)/3_place.odb: $(FLOW_STAMPS)/place $(FLOW_OUT)/2_3_pdn.odb
+$(FLOW_OUT)/3_place.odb: $(FLOW_STAMPS)/place $(FLOW_OUT)/2_3_pdn.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 
-$(FLOW_OUT)/3_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/3_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch $(FLOW_OUT)/3_place.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_LOGS)/3_scan_stitch.log
 
 $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_scan_stitch.odb
 
-$(FLOW_OUT)/4_1_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_OUT)/3_scan_stitch.odb
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_OUT)/3_scan_stitch.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_1_cts.log
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts_repair $(FLOW_OUT)/4_1_cts.odb
+$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts_repair $(FLOW_OUT)/4_1_cts.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
 
-$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route $(FLOW_OUT)/4_cts.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
 
-$(FLOW_OUT)/5_2_eco.odb: $(FLOW_STAMPS)/eco $(FLOW_OUT)/5_route.odb
+$(FLOW_OUT)/5_2_eco.odb: $(FLOW_STAMPS)/eco $(FLOW_OUT)/5_route.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_eco.log
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final $(FLOW_OUT)/5_2_eco.odb
+$(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/final $(FLOW_OUT)/5_2_eco.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 
 $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
@@ -97,7 +104,7 @@ check_scan_chains: $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt
 	tests/check_scan_chains.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_check
 	tests/cases/scan_chain_broken.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_check_broken
 
-signoff/power_sources.toml: $(FLOW_STAMPS)/bumps $(FLOW_OUT)/2_3_pdn.odb
+signoff/power_sources.toml: $(FLOW_STAMPS)/bumps $(FLOW_OUT)/2_3_pdn.odb | $(FLOW_MACRO_LIBS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/bumps.tcl 2>&1 | tee $(FLOW_LOGS)/bumps.log
 
 # Hold the placed database to the floorplan and scan targets, and show that a flipped macro fails

@@ -17,8 +17,8 @@ measure_utilization: $(MEASURE_FLOORPLAN_DB) $(MEASURE_FINAL_DB)
 	set -o pipefail; MEASURE_STAGE=floorplan MEASURE_DB=$(MEASURE_FLOORPLAN_DB) $(MEASURE_OPENROAD) flow/measure_utilization.tcl 2>&1 | tee $(MEASURE_LOGS)/measure_utilization_floorplan.log
 	set -o pipefail; MEASURE_STAGE=final MEASURE_DB=$(MEASURE_FINAL_DB) $(MEASURE_OPENROAD) flow/measure_utilization.tcl 2>&1 | tee $(MEASURE_LOGS)/measure_utilization_final.log
 
-# Spread of the clk arrivals at both corners, with aon_clk's alongside.
-# Set MEASURE_SPEF_SLOW and MEASURE_SPEF_FAST to time on extracted wires; otherwise they are estimated from the placement.
+# Spread of the clk arrivals at the slow, typical and fast corners, with aon_clk's alongside.
+# Set MEASURE_SPEF_SLOW, MEASURE_SPEF_TYPICAL and MEASURE_SPEF_FAST to time on extracted wires; otherwise they are estimated from the placement.
 measure_skew: $(MEASURE_FINAL_DB)
 	@mkdir -p $(MEASURE_LOGS)
 	set -o pipefail; MEASURE_DB=$(MEASURE_FINAL_DB) $(MEASURE_OPENROAD) flow/measure_skew.tcl 2>&1 | tee $(MEASURE_LOGS)/measure_skew.log

@@ -14,13 +14,13 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 if {[catch {
-    # Read both corners and the database, unless a case has loaded a copy already
+    # Read the three corners and the database, unless a case has loaded a copy already
     if {[ord::get_db_block] eq "NULL"} {
         if {![file exists $file]} {
             error "$file not found"
         }
         puts "Measuring clock skew on $file"
-        read_stage_corners $file
+        read_stage_corners $file {slow SS typical TT fast FF}
     } else {
         puts "Measuring clock skew on the loaded database"
     }
@@ -31,15 +31,16 @@ if {[catch {
     read_constraints constraints/func.sdc
     set_propagated_clock [all_clocks]
 
-    # Read a SPEF for each corner if both are given, otherwise estimate the wires from the placement
+    # Read a SPEF for each corner if all are given, otherwise estimate the wires from the placement
+    set corners [sta::scenes]
     set spefs {}
-    foreach corner {slow fast} {
+    foreach corner $corners {
         set variable MEASURE_SPEF_[string toupper $corner]
         if {[info exists ::env($variable)] && $::env($variable) ne ""} {
             dict set spefs $corner $::env($variable)
         }
     }
-    if {[dict size $spefs] == 2} {
+    if {[dict size $spefs] == [llength $corners]} {
         dict for {corner spef} $spefs {
             if {![file exists $spef]} {
                 error "$spef not found"
@@ -55,7 +56,7 @@ if {[catch {
         puts "parasitics: estimated from the placement"
         estimate_parasitics -placement
     } else {
-        error "a SPEF for one corner only; give MEASURE_SPEF_SLOW and MEASURE_SPEF_FAST together"
+        error "a SPEF for some corners only; give MEASURE_SPEF_[join [lmap corner $corners {string toupper $corner}] {, MEASURE_SPEF_}] together"
     }
 
     # Collect the sinks: every register clock pin and every clock pin of a macro.
@@ -92,8 +93,8 @@ if {[catch {
         if {![dict size $arrivals]} {
             lappend unclocked $sink
         }
-        dict for {clock corners} $arrivals {
-            dict for {corner time} $corners {
+        dict for {clock times} $arrivals {
+            dict for {corner time} $times {
                 set time [sta::time_sta_ui $time]
                 if {![dict exists $extremes $clock $corner]} {
                     dict set extremes $clock $corner [list $time $sink $time $sink]
@@ -116,7 +117,7 @@ if {[catch {
     # Report the spread of each clock at each corner; clk is held to the target, aon_clk is shown alone
     set reasons {}
     foreach clock $clocks {
-        foreach corner {slow fast} {
+        foreach corner $corners {
             if {![dict exists $extremes $clock $corner]} {
                 error "no rising $clock arrival at the $corner corner"
             }

@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 and straps on M5 to M7, with the M8 and M9 straps as the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
@@ -24,16 +24,12 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# Put an M8 and an M9 strap of each rail under every bump pad, VDD on the low side of the pad's centre and VSS on the high side.
-# pdngen counts a strap's offset to its centre line.
-# Pairs also stand half way between bumps, so the mesh is twice as dense as the bumps.
-set strap_pitch [expr {$bump_pitch / 2}]
-set spacing [expr {2 * $bump_strap_offset - $bump_strap_width}]
-lassign $bump_first first_x first_y
-set offset_x [expr {fmod($first_x - $bump_strap_offset - $core_x0, $strap_pitch)}]
-set offset_y [expr {fmod($first_y - $bump_strap_offset - $core_y0, $strap_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $spacing -pitch $strap_pitch -offset $offset_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $spacing -pitch $strap_pitch -offset $offset_x -starts_with POWER
+# Cover M8 and M9 with straps of the widest kind at the closest spacing, VDD and VSS alternating.
+# These layers carry no signals, and the bumps feed the block through them.
+set top_pitch [expr {2 * ($top_strap_width + $top_strap_spacing)}]
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $top_strap_width -spacing $top_strap_spacing -pitch $top_pitch -offset $top_strap_offset -starts_with POWER
+}
 
 # Join the layers; the cut pitches above M6 keep the via arrays within the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}

@@ -13,6 +13,12 @@ set site_name asap7sc7p5t
 set payload_master fakeregfile_128x64
 set header_master fakeregfile_64x64
 
+# Return the register files' Liberty: the kit's timing and checks with its placeholder power removed by
+# flow/macro_lib.py, so that a macro's power is the specification's estimate alone
+proc macro_lib {master} {
+    return [file join $::env(FLOW_OUT) macros $master.lib]
+}
+
 # Flavors, default first
 set vt_default RVT
 set vt_others {LVT SLVT}
@@ -57,9 +63,10 @@ set sync_modules {egq_sync egq_reset_sync}
 # Macros stand on a 2.16 um grid from the die origin, which is a whole number of rows and of M4 tracks,
 # so that their M4 pins land on tracks; the core margin keeps the core on that grid.
 # Pin channels are 12 um, over the plan's 10 um, for the 400 or so pins of a macro pair.
+# The outline is fixed at the die that 53% utilization gave at RTL freeze; with die_outline empty it is derived again.
 set target_utilization 0.53
 set aspect_ratio 1.6
-set die_outline {}
+set die_outline {183.762 115.020}
 set core_margin 2.16
 set macro_y_grid 2.16
 set macro_halo 2.16
@@ -84,9 +91,12 @@ set m7_strap {0.544 4.856 10.8 2.0}
 set bump_pitch 50.0
 set bump_first {25.0 25.0}
 set bump_pad 16.0
-set bump_strap_width 1.6
-set bump_strap_offset 4.0
 set bump_point_step 4.0
+# M8 and M9 straps are 2 um wide at the deck's 1 um spacing for that width, so each rail takes a third of the layer
+set top_strap_width 2.0
+set top_strap_spacing 1.0
+set top_strap_offset 1.5
+set supply_pin_layers {M8 M9}
 set m8_m9_rc {{M8 8.4e-3} {M9 8.9e-3}}
 
 # Timing
@@ -127,6 +137,11 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_skew_target 80
 # Leaf clock gates are copied, one for each group of nearby registers, before the tree is built
 set gate_clone_cell ICGx4_ASAP7_75t_R
+# Leaf gates on one buffer of the tree, and their largest spread in um
+set cts_gate_cluster_size 8
+set cts_gate_cluster_diameter 30
+# Registers without a leaf gate get a leaf buffer for each group, split like the gates
+set leaf_buffer_cell BUFx4f_ASAP7_75t_R
 # A group is also split while its registers span more than gate_group_span um (half perimeter).
 # Groups of 18 spread over 113 um along the entry table gave 141 ps of clock slew at TT.
 set gate_group_size 20
@@ -136,8 +151,8 @@ set macro_clock_pins {wclk rclk}
 # whole buffer, so that a sink ends at most half a step late or early
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 36.0
-set balance_tolerance 40.0
-set balance_passes 6
+set balance_tolerance 50.0
+set balance_passes 3
 set cts_hold_margin 15
 set cts_setup_margin 0
 set cts_repair_tns 10

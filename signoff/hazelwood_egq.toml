@@ -16,14 +16,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# kit macros with models of their real pins
+# kit macros with models of their real pins; their Liberty is the kit's without its placeholder
+# power (flow/macro_lib.py), so that each macro's power is the estimate in the limits alone
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = "build/flow/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = "build/flow/macros/fakeregfile_64x64.lib"
 
 # scan ports stand in the RTL and are stitched after placement
 [[inserted]]

@@ -8,13 +8,13 @@ if {![info exists ::env(FLOW_THREADS)]} {
 source flow/common.tcl
 
 # Time on the placement's estimates, since the SPEF of the final database no longer matches the edited copy
-unset -nocomplain ::env(MEASURE_SPEF_SLOW) ::env(MEASURE_SPEF_FAST)
+unset -nocomplain ::env(MEASURE_SPEF_SLOW) ::env(MEASURE_SPEF_TYPICAL) ::env(MEASURE_SPEF_FAST)
 
 set file [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$out/6_final.odb"}]
 suppress_message STA 1111
 suppress_message STA 1140
 puts "case: reading $file"
-read_stage_corners $file
+read_stage_corners $file {slow SS typical TT fast FF}
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -3,9 +3,12 @@ Design review
 
 The plan was read against the requirements before design work, and again
 later, by working concrete cases through it. Each finding below gives the
-failing case, its severity, the fix now in the design, and the test or run
-that covers it. R1 to R13 come from the first reading, R14 to R19 from the
-second.
+failing case, its severity, the fix now in the design or the reason there is
+none, and the test or run that covers it. R1 to R13 come from the first
+reading, R14 to R19 from the second. R20 to R22 come from a review of the
+later change that keeps a third credit need per queue, made from the
+requirements, the plan and the change alone by working concrete cases
+through the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +169,36 @@ second.
      - Separate infinite flags for header and data in each queue, each set
        from its own field.
      - message model; ``test=credits``
+   * - R20
+     - In the cycle after an issue from a queue of four, the new third
+       entry's need still comes from the age matrix, through the head and
+       second-entry scans and a new third-entry scan, now into ``third_need``
+       instead of the credit check. The path is one reduction over the
+       entries deeper than before and had no budget.
+     - medium
+     - The path has its own budget row. At 32 entries it meets with +11.0 ps
+       routed and extracted, the block's worst setup endpoint, so the scan
+       stays. No run closes it at 64 entries. A trial of the entry table and
+       credit unit alone, placed but not routed, gave a slack of -1,399 ps
+       there against -340 ps at 32, an estimate only.
+     - routed, extracted timing at SS (sign-off ``slack``); none at 64
+       entries
+   * - R21
+     - The plan said the registers hold the needs of a queue's first three
+       entries. With needs 1, 2, 3 and 4 in A to D and A issuing in cycle t,
+       they hold 2, 2, 3 in t+1, with 4 only on the scan, so a model written
+       from the plan fails in every cycle after an issue.
+     - low
+     - The plan gives what each register holds in a cycle after an issue and
+       in any other, and that the next need is then read from
+       ``third_need``.
+     - entry-table unit test, ``directed`` mode, which every wrong table of
+       that test fails
+   * - R22
+     - The plan's sizes (52,482 cells at 32 entries, 53% fill) predated the
+       change, which adds 84 flops and a third scan of every age row.
+     - low
+     - The sizes give the synthesis after the change (54,007 cells with the
+       macros), the die fixed at 183.762 x 115.020 um at 53.0%, and the third
+       scan in an entry's cost. 40 and 48 entries were not synthesized again.
+     - the flow's synthesis report; utilization measured at floorplan

@@ -52,6 +52,10 @@ Sizes and margins
    * - issue FIFO
      - 4 entries
      - covers the read unit's three-cycle fetch for one-line TLPs
+   * - die
+     - 183.762 x 115.020 um, fixed
+     - cells and macros of the 32-entry synthesis with the third need fill
+       53% of the 179.442 x 110.700 um core
 
 The entry count was set from trial synthesis of the whole block, with the
 flow's synthesis script, for the value nearest 50,000 standard cells:
@@ -71,10 +75,22 @@ flow's synthesis script, for the value nearest 50,000 standard cells:
    * - 48
      - 70,545
      - 12,761
+   * - 32, with the third need
+     - 54,007
+     - 10,464
 
-The counts include the twelve macros and come from the synthesis reports of
-the RTL at the commit that sets 32. Each entry costs two matrix rows and
-columns, so the count grows faster than linearly.
+The counts include the twelve macros. The first three rows come from the
+synthesis reports of the RTL at the commit that sets 32. The last row is the
+flow's synthesis of the RTL that keeps a third need per queue (53,995
+standard cells), and 40 and 48 entries have not been synthesized again since
+that change. Each entry costs two matrix rows and columns and a term of its
+age row in each of three scans (head, second and third entry of its queue),
+so the count grows faster than linearly.
+
+The die was sized for 53% from the last row and is now fixed, so any later
+growth raises the utilization instead of the outline. By their LEF outlines
+the 53,995 standard cells (7,299 um2) and the twelve macros (3,230 um2) fill
+53.0% of the 19,864 um2 core.
 
 Eight lines a queue is one largest TLP, so every queue can always take its
 next TLP while it is empty, whatever the others hold. The shared pool of 32
@@ -123,15 +139,11 @@ queue the entry table registers whether its head may go (valid, oldest of its
 queue, no older posted request of its VC that it must wait for) and whether
 its next entry may go once the head has issued. Because a TLP's only possible
 blocker is the head of its own queue or of its VC's posted queue, this per-queue
-form covers every "ready once its one blocker issues" case. Per-queue
-registers hold the credit needs of each queue's first three entries, and the
-credit unit registers, per queue, whether the head fits and whether the next
-entry fits once the head has gone (finding R12). The third need is kept so
-that, in the cycle after an issue, the next need comes from a register and
-not from a scan of the age matrix, whose path into the credit check missed
-setup by 43 ps after the clock tree (``runs/second-signoff.rst``). The
-scheduler registers, for each pointer value that the pick can leave behind,
-the order in which the WRR table visits the VCs.
+form covers every "ready once its one blocker issues" case. The credit unit
+registers, per queue, whether the head fits and whether the next entry fits
+once the head has gone (finding R12), from needs that the entry table keeps
+in registers (below). The scheduler registers, for each pointer value that
+the pick can leave behind, the order in which the WRR table visits the VCs.
 
 In the issue cycle the credit gate selects one of the two credit results per
 queue by the previous pick, the registered VC order picks the VC, the type
@@ -143,6 +155,51 @@ an entry's ready bit is masked in the cycle after its own pick (finding R1).
 The pick is a one-hot over the entries and fans out to every entry through a
 buffer tree. At 32 entries the loop is 24 to 26 gate levels and closes at the
 slow corner after placement (``runs/place-first-close.rst``).
+
+Each queue keeps the credit needs of its first entries in three registers,
+``head_need``, ``next_need`` and ``third_need`` (7 bits each, the whole
+data credits of 4 DW and a bit that adds one more for a remainder). In a
+cycle that does not follow an issue from the queue the three are exact, for
+as many entries as the queue holds. An issue shifts them at its edge, and in
+the cycle after it the registers lag one place behind the queue. The next need that the credit unit sees
+(``next_units``, ``next_round``) is then read from ``third_need``, and the
+new third need is taken from a scan of the age matrix (``fetched``). The
+edge at the end of that cycle makes all three exact again. An allocation at
+a count of two is written to ``third_need`` directly, with or without an
+issue in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cycle not after an issue from the queue
+     - cycle after an issue from the queue
+   * - ``head_need``
+     - first entry
+     - first entry
+   * - ``next_need``
+     - second entry
+     - first entry, not read
+   * - ``third_need``
+     - third entry
+     - second entry, read as the next need
+   * - scan (``fetched``)
+     - not used
+     - third entry, loaded into ``third_need``
+
+For example, with needs of 1, 2, 3 and 4 units in entries A to D of one queue
+and A issuing in cycle t, the registers hold 1, 2, 3 in t, then 2, 2, 3 with
+4 on the scan in t+1, and 2, 3, 4 in t+2. A reference model or assertion on
+these registers must follow the table, because ``next_need`` does not hold
+the second entry's need in the cycle after an issue.
+
+The third need takes the scan off the credit check, whose path from the age
+matrix missed setup by 43 ps after the clock tree (the run record "Second
+pass to sign-off", section "RTL change: the third need"). The scan itself
+remains. Its path now ends at ``third_need``, one reduction over the entries
+deeper than before (the second-entry mask feeds the third-entry scan), and at
+32 entries it is the block's worst setup path. It has its own row in the
+budgets below.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -174,6 +231,22 @@ uncertainty and 5% derates on cells and nets.
    * - macro read to decode register
      - 1250 - 38 - 240 = 972 ps
      - 218 ps clock-to-output with the 10% derate of a typical-only view
+   * - age matrix through the third-entry scan to ``third_need``
+     - 1250 - 38 = 1212 ps less setup and skew
+     - +11.0 ps at 32 entries, routed and extracted, the worst setup
+       endpoint of the block. 21 of the 84 ``third_need`` bits have less than
+       50 ps. No run has closed this path at 64 entries (finding R20).
+   * - ``next_need`` and ``third_need`` to ``credit_next_ok``
+     - 1212 ps less setup and skew
+     - +361.8 ps from ``third_need`` and +398.8 ps from ``next_need``,
+       routed and extracted at 32 entries
+
+The worst path to ``third_need`` runs from an age-matrix flop through the
+scans and the fetch of the third need, 25 cells after the launching flop
+(16 gates, 9 buffers or inverters). Its
+data part is 1,087 ps. Its capture clock comes 125 ps before the launch
+clock, less 47.5 ps of common-path pessimism, so with zero skew it would have
+about 88 ps.
 
 Clocks and resets
 -----------------
@@ -240,8 +313,9 @@ resets. Each crossing is bounded by ``set_max_delay`` of one core period with
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1, sized from the first synthesis so that
-standard-cell and macro area fill 53% of the core. Its long north edge faces
+The outline is a rectangle of 1.6:1, sized from the synthesis with the third
+credit need so that standard-cell and macro area fill 53% of the core, and
+fixed there at 183.762 x 115.020 um. Its long north edge faces
 the crossbar and its long south edge the data-link layer.
 
 The nine payload macros form a band across the middle, west to east in bit

@@ -63,7 +63,7 @@ set sync_modules {egq_sync egq_reset_sync}
 # Macros stand on a 2.16 um grid from the die origin, which is a whole number of rows and of M4 tracks,
 # so that their M4 pins land on tracks; the core margin keeps the core on that grid.
 # Pin channels are 12 um, over the plan's 10 um, for the 400 or so pins of a macro pair.
-# The outline is fixed at the die that 53% utilization gave at RTL freeze; with die_outline empty it is derived again.
+# The outline is fixed at the die that 53% utilization gave with the third-need change; with die_outline empty it is derived again.
 set target_utilization 0.53
 set aspect_ratio 1.6
 set die_outline {183.762 115.020}

@@ -62,16 +62,22 @@ ci-flow:
 ci-early: ci-flow
 	signoff run $(CONFIG) --early build/flow/3_place.odb -j $(CI_FLOW_THREADS) --out build/signoff/ci-early
 
-# The whole sign-off: the flow to GDS, the command with every group in both modes, the
-# project's own checks and the hand-off views with their check. Every part runs, and the target fails if any of them fails.
+# The whole sign-off: the flow to GDS, then side by side the command with every group in both
+# modes (recording its figures in runs/signoff.csv), the project's own checks and the hand-off views
+# with their check. Every part runs, and the target fails if any of them fails.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := check_scan_chains measure four_state_reset four_state_reset_case idle_sram_access power_ratios power_cases
+SIGNOFF_SPEF := $(FLOW_OUT)/6_final.spef
+
+.PHONY: signoff-full signoff-own
 
 signoff:
 	$(MAKE) final FLOW_THREADS=$(SIGNOFF_THREADS)
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
-	MEASURE_SPEF_SLOW=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_TYPICAL=$(FLOW_OUT)/6_final.spef MEASURE_SPEF_FAST=$(FLOW_OUT)/6_final.spef POWER_SPEF=$(FLOW_OUT)/6_final.spef \
-	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) handoff FLOW_THREADS=$(SIGNOFF_THREADS) || status=1; \
-	exit $$status
+	$(MAKE) -k -j3 signoff-full signoff-own handoff FLOW_FROZEN=1
+
+signoff-full:
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/full
+
+signoff-own:
+	MEASURE_SPEF_SLOW=$(SIGNOFF_SPEF) MEASURE_SPEF_TYPICAL=$(SIGNOFF_SPEF) MEASURE_SPEF_FAST=$(SIGNOFF_SPEF) POWER_SPEF=$(SIGNOFF_SPEF) \
+	  $(MAKE) -k $(OWN_CHECKS)

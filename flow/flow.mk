@@ -51,11 +51,16 @@ $(FLOW_OUT)/macros/%.lib: flow/macro_lib.py
 	@mkdir -p $(@D)
 	python3 flow/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-# Rewrite a stage's stamp when the hash of its inputs and tools differs
+# Rewrite a stage's stamp when the hash of its inputs and tools differs. With FLOW_FROZEN=1 the stamps
+# are left as they are, so that steps running side by side after the flow never remake it.
+ifeq ($(FLOW_FROZEN),1)
+$(FLOW_STAMPS)/%: ;
+else
 $(FLOW_STAMPS)/%: FORCE
 	@mkdir -p $(@D)
 	@{ yosys -V; openroad -version; sha256sum $(FLOW_INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+endif
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/synth
 	@mkdir -p $(FLOW_LOGS)

@@ -44,6 +44,9 @@ step "repair at global route"
 detailed_placement
 global_route -start_incremental
 estimate_parasitics -global_routing
+# Repair slew on the routed lengths first: a leaf gate's copies share its enable net, which the
+# placement's estimates kept under the limit and extraction put 22% over it
+repair_design -slew_margin $grt_slew_margin
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 set sta_crpr_enabled 1

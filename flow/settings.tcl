@@ -177,8 +177,12 @@ set eco_repair_passes 10
 set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FLOW_GRT_REPAIR_HOLD) : 1}]
 # Setup margin of the repair at global route
 set grt_setup_margin 10
-# Hold margin at global route. With 20 ps, extracted wires still read hold 7 ps short at SS and 15 ps at FF.
-set grt_hold_margin 35
+# Slew margin in percent of the limit for the design repair at global route
+set grt_slew_margin 20
+# Hold margin at global route, taken with the clock derate off. With 35 ps the real analysis read +2.5 ps (SS) and
+# -1.5 ps (FF) on the global route and -11.3 and -24.7 ps on extracted wires: extraction puts the launch clock
+# about 12 ps earlier and the register files' write data 4 ps faster.
+set grt_hold_margin 60
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Final

@@ -19,9 +19,9 @@ runs it with four threads and a limit of 300 seconds. The verifier's output,
 with the trace of any failure, is in ``build/model/NAME.log``. The script
 prints one line per run and ends with ``N passed, M failed``. It exits with
 an error when a run fails, runs past the limit, or when one of its text
-changes no longer matches the model. The runs take about eight minutes
-together, most of it compiling, so they are not part of CI. You need the
-Debian package ``rumur`` and a C compiler.
+changes no longer matches the model. The runs take about eleven minutes
+together, so they are not part of CI. You need the Debian package ``rumur``
+and a C compiler.
 
 There are three kinds of run:
 
@@ -166,8 +166,10 @@ next state, as the flops do. An entry holds its state (free, valid, or issued
 and waiting in the FIFO), its queue, the posted request's ordering ID, the
 credits it needs, its age and dependency rows, the registered ready bit, and
 the registered "ready once its one blocker issues" bit with that blocker's
-number. A queue holds its available credit and the two registered credit
-results. In one cycle:
+number. A queue holds its available credit, the two registered credit
+results, and the registers that the entry table keeps for it: the count of
+its entries and the credit needs of its first three entries (head, next and
+third). In one cycle:
 
 #. An entry is ready if its registered ready bit is set and it was not picked
    in the previous cycle, or if its one blocker was picked in the previous
@@ -178,13 +180,64 @@ results. In one cycle:
 #. Unless the issue FIFO is full, the WRR table picks the VC (the first slot
    at or after the pointer whose VC has a candidate) and a round-robin picks
    the type, starting after the type that the VC sent last.
-#. The winner's valid bit and its columns in every row are cleared, its
-   credits are consumed, the pointer moves past its slot, and it enters the
-   FIFO.
+#. The winner's valid bit and its columns in every row are cleared, the
+   kept head need of its queue is consumed from the credit, the pointer moves
+   past its slot, and it enters the FIFO.
 #. The scan registers, from the rows of this cycle, each entry's ready bit and
-   one-blocker bit and each queue's two credit results.
+   one-blocker bit.
+#. Each queue registers its two credit results from its kept needs: the head
+   fits if the head need is within the credit, and the next entry fits if the
+   head and next needs together are.
+#. Each queue's count and needs are loaded, shifted and bypassed as the entry
+   table does it (see below).
 #. A new entry, if the write unit allocates one, gets rows loaded from the
    valid entries less this cycle's winner (finding R1).
+
+The next and third needs that a cycle uses depend on whether the queue issued
+in the previous cycle. Normally they are the next and third registers. In the
+cycle after the queue issued, the next need is the third register, and the
+third need is fetched from the entry that the scan of the age matrix finds
+third in the queue (its row holds only heads and second entries, and at least
+one second entry). This keeps the scan out of the credit check. A queue's
+registers are loaded in a cycle in which it allocates, issues, or issued in
+the previous cycle, and hold otherwise. With *n* the count at the start of the
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - the queue issues
+     - the queue does not issue
+   * - count
+     - *n* - 1, or *n* with an allocation
+     - *n*, or *n* + 1 with an allocation
+   * - head need
+     - the next need if *n* > 1, otherwise the allocation's need
+     - the allocation's need if *n* = 0, otherwise held
+   * - next need
+     - the next need
+     - the allocation's need if *n* = 1, otherwise the next need
+   * - third need
+     - the allocation's need if *n* = 2, otherwise the third need
+     - the same
+
+In the RTL, after an issue the next register holds the old next need, which
+is now the head's, and the third register holds the new next need. In the cycle after,
+the third register is read as the next need and the fetched need is loaded
+into it. An allocation into a queue of two entries is written into the third
+register, also in the cycle of an issue from that queue, when the new entry
+becomes the next one.
+
+The model clears to 0 every need that the next cycle does not read: the head
+need of an empty queue, the next need of a queue of fewer than two entries or
+of one that has just issued, and the third need of a queue of fewer than three
+entries (fewer than two after an issue). The RTL keeps their old values. No
+entry needs 0, so any path that moves such a value into a need that is read
+breaks the need invariant below. Without the clearing the model carries the
+history of every unread register, and a run at three entries made by hand had
+not finished after 900 seconds and 8.4 million states. The model starts from
+reset, where every count and need is 0, and has no later reset or flush.
 
 Between cycles, at a clock edge, the read unit may take the FIFO head and
 release its entry, but not in the cycle in which the entry was issued, since
@@ -209,7 +262,7 @@ when an entry next arrives, which covers every history of updates.
      - model
      - design
    * - entries
-     - 3
+     - 3, 4 or 5 (see below)
      - ``HEADER_ENTRIES``, 32
    * - VCs, types
      - 2, 3
@@ -223,10 +276,34 @@ when an entry next arrives, which covers every history of updates.
    * - credits of a queue
      - one field, 0 to 2; a TLP needs 1 or 2
      - header and data fields
+   * - kept needs
+     - 0 to 2
+     - 7 bits, in data credits
 
-With three entries and a FIFO of two places, an entry can wait behind a full
-FIFO, and a read or completion can wait for two posted requests of different
-IDs.
+The model is run at three sizes, because an issued entry keeps its number
+until the read unit takes it. With three entries, a queue can grow from two
+entries to three, also in the cycle in which it issues, and an entry can wait
+behind a full FIFO or for two posted requests of different IDs. A queue holds
+three entries in the cycle after it issued only with four entries, and only
+then is a third need fetched. A fourth entry stands behind the fetched one
+only with five. The larger runs restrict the traffic to stay within the time
+limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - entries
+     - traffic
+   * - ``pipeline``
+     - 3
+     - both VCs, all seven variants, two ordering IDs
+   * - ``pipeline_deep``
+     - 4
+     - VC 0, all seven variants, two ordering IDs
+   * - ``pipeline_long``
+     - 5
+     - VC 0, writes of one or two credits and plain reads, one ordering ID
 
 The checks:
 
@@ -238,8 +315,17 @@ The checks:
    * - ownership
      - Only a valid entry issues, no free entry has a ready bit, at most one
        entry of a queue is ready, every queue with a valid entry has a head,
-       the FIFO holds exactly the issued entries once each, and the read unit
-       takes only issued entries.
+       the scan finds at most one third entry in the queue that issued in
+       the previous cycle, the FIFO holds exactly the issued entries once
+       each, and the read unit takes only issued entries.
+   * - needs
+     - Each queue's count equals its valid entries. Its head, next and third
+       registers hold the needs of its first three entries in age order. In
+       the cycle after the queue issued, the head and third registers hold
+       the needs of the first two entries, and the third entry is the one
+       that the scan finds third. Only needs of entries that exist are
+       compared. The age order is the order reference below, not the age
+       matrix.
    * - order
      - A reference kept apart from the matrices records, for each entry, the
        entries still waiting when it arrived that it may not pass by the
@@ -255,28 +341,41 @@ The checks:
    * - deadlock
      - A candidate is issued unless the FIFO is full.
 
-Deadlock freedom follows from the last two checks. From any state the
-environment can stop allocating, empty the FIFO and give every queue its
-credit. The oldest valid entry of a VC then waits for nothing, so it is a
-candidate two cycles later and is issued, and the port drains. Rumur's own
-liveness check does not finish within the limit at this size.
+The needs check is the entry table's own contract, and the credit and no lost
+cycle checks are what the design needs from it: a kept need that is too small
+lets an entry issue without its credit, and one that is too large costs an
+issue cycle. The credit check does not depend on the needs check, as the
+runs ending in ``_credit`` show.
+
+Deadlock freedom follows from the no lost cycle and deadlock checks. From any
+state the environment can stop allocating, empty the FIFO and give every
+queue its credit. The oldest valid entry of a VC then waits for nothing, so
+it is a candidate two cycles later and is issued, and the port drains.
+Rumur's own liveness check does not finish within the limit at this size.
 
 The pipeline model leaves out:
 
-- the fourth entry; at four entries the run does not finish within the
-  limit;
+- a run at four or five entries with both VCs and every variant; at four
+  entries the run does not finish within the limit. A queue of three or more
+  entries in the cycle after it issued is therefore checked only on VC 0, and
+  a fetch behind four entries only with writes and plain reads;
 - separate header and data fields, infinite fields, the state before the
   first update and refunds, which are in the message model; a refund and an
-  update both raise the credit of a queue, so they are one event here;
+  update both raise the credit of a queue, so they are one event here. A
+  queue's header need is always one, so the kept needs are the data needs;
+- the values that the RTL keeps in needs that are not read, which the model
+  clears (see above); the runs ending in ``_credit`` keep them;
 - the read unit beyond the FIFO head;
 - relaxed ordering on a read, which the message model covers;
-- the RTL's own form of the loop. The model keeps a per-entry "ready once its
-  one blocker issues" bit and a per-entry credit result, while the RTL
-  registers these per queue (head and next entry of each queue) and registers
-  the WRR order for each pick it can make. The two are argued to issue in the
+- the RTL's own form of the ready bits. The model keeps a per-entry "ready
+  once its one blocker issues" bit, while the RTL registers per queue whether
+  its head is ready, whether its next entry is ready once the head has gone,
+  and whether its head waits only for its VC's posted head, and registers the
+  WRR order for each pick it can make. The two are argued to issue in the
   same cycles, because an entry's only possible blocker is the head of its
   own queue or of its VC's posted queue, but the model does not check the
-  RTL.
+  RTL's form. The credit results, the kept needs and the fetch of the third
+  need do follow the RTL.
 
 Results
 -------
@@ -291,26 +390,40 @@ Results
    * - ``message_order``
      - 570,855
      - 1,720,883
-     - 43
+     - 32
    * - ``message_admission``
      - 2,698,886
      - 8,249,557
-     - 64
+     - 49
    * - ``pipeline``
-     - 1,643,829
-     - 10,127,245
-     - 98
+     - 1,646,007
+     - 10,134,949
+     - 117
+   * - ``pipeline_deep``
+     - 786,984
+     - 4,252,024
+     - 60
+   * - ``pipeline_long``
+     - 149,944
+     - 488,018
+     - 7
 
 The seconds are the verifier's own, with four threads on a shared machine,
 and include the liveness check of ``message_order``. No model found an error
-in the rules of the interface specification. A run of the pipeline model at
-four entries, made by hand, was stopped after 17 million states and 1,270
-seconds, with no error in the states it had reached.
+in the rules of the interface specification, and no run found a kept need
+that differs from the entry it stands for. A run of the pipeline model at
+four entries with both VCs and every variant, made by hand, was stopped after
+1,200 seconds and 13.9 million states, with 1.1 million still queued and no
+error in the states it had reached.
 
 Broken rules
 ------------
 
-Each run below changes one line of a model. A step is one rule, so in the
+Each run below changes one line of a model. The runs ending in ``_credit``
+also remove the need invariant and the clearing of unread needs, so that the
+wrong need reaches the credit check with the values the RTL would hold. A
+change marked (deep) or (long) is run with the entries and traffic of
+``pipeline_deep`` or ``pipeline_long``. A step is one rule, so in the
 pipeline model most steps are clock cycles.
 
 .. list-table::
@@ -367,10 +480,12 @@ pipeline model most steps are clock cycles.
        which the first issues, keeps its bit, and the queue has no head (R1).
    * - ``broken_no_mask``
      - no mask of the ready bit in the cycle after its own pick
-     - ownership (one ready entry a queue)
+     - ownership (only a valid entry issues)
      - 4
-     - Two writes of one queue. In the cycle after the first issues, its
-       stale ready bit and the second's one-blocker bit are both set.
+     - One write with one credit. In the cycle after it issues, its stale
+       ready bit offers it again, and its queue's next result passes, since
+       the credit unit forms it whether or not a next entry exists. The
+       write is issued twice.
    * - ``broken_no_bypass``
      - no "ready once its one blocker issues" bit
      - no lost cycle
@@ -389,9 +504,75 @@ pipeline model most steps are clock cycles.
      - 4
      - A write without credit and a read with IDO and the same ID. The read
        issues first.
+   * - ``broken_third_bypass``
+     - an allocation into a queue of two entries does not load the third
+       need
+     - needs
+     - 3
+     - Three writes of one queue. The third write's need is not loaded.
+   * - ``broken_third_behind_one``
+     - the allocation is loaded as the third need behind one entry instead
+       of two
+     - needs
+     - 3
+     - Three writes of one queue. The second write's need goes to the third
+       register, and the third write's need is not loaded.
+   * - ``broken_next_not_shifted``
+     - in the cycle after an issue, the next need is read from the next
+       register
+     - needs
+     - 4
+     - A write with one credit, a second write, and a third allocated in the
+       cycle in which the first issues. In the cycle after, the next need is
+       read from the next register and not the third, and the third write's
+       need is lost.
+   * - ``broken_third_not_fetched``
+     - in the cycle after an issue, the third need is held, not fetched
+       (deep)
+     - needs
+     - 6
+     - Three writes of one queue, and a long write allocated in the cycle in
+       which the first issues. In the cycle after, the third register keeps
+       the third write's need and not the long write's.
+   * - ``broken_third_unmasked``
+     - every entry with an older entry past the head is taken as third
+       (long)
+     - ownership (one third entry a queue)
+     - 7
+     - Four writes of one queue, and a fifth allocated in the cycle in which
+       the first issues. In the cycle after, the fourth and fifth writes are
+       both taken as third.
+   * - ``broken_third_bypass_credit``
+     - as ``broken_third_bypass``
+     - credits
+     - 6
+     - Three writes of one queue needing one credit each, two credits. The
+       third is allocated in the cycle in which the first issues, and the
+       second issues in the next cycle, its next result taking the third's
+       need from the third register, which still holds 0 from reset. The
+       third issues in the cycle after with no credit left.
+   * - ``broken_next_not_shifted_credit``
+     - as ``broken_next_not_shifted``
+     - credits
+     - 7
+     - Two writes, two credits, and a long write allocated in the cycle in
+       which the first issues. A credit returns, and the second issues in the
+       next cycle. Its next result reads the next register, which still holds
+       the second write's own need, in place of the long write's. The long
+       write issues in the cycle after with one credit.
+   * - ``broken_third_not_fetched_credit``
+     - as ``broken_third_not_fetched`` (long)
+     - credits
+     - 13
+     - Three writes of one queue, and a long write allocated in the cycle in
+       which the first issues. The second and third issue back to back, and
+       the long write follows on the third write's need with one credit.
 
 Each trace is a short sequence that a design with that fault fails, so the
 ordering and credit runs of the testbench should contain every one of them.
+``broken_third_not_fetched`` passes at three entries (1,646,007 states, no
+error), because there a queue never holds three entries in the cycle after
+it issued, which is why ``pipeline_deep`` is run.
 
 Findings
 --------

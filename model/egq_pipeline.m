@@ -13,6 +13,8 @@ type
   kind_t: enum { POSTED, NONPOSTED, COMPLETION };
   state_t: enum { FREE, VALID, ISSUED };
   need_t: 1..2;
+  held_t: 0..2;
+  count_t: 0..ENTRIES;
   credit_t: 0..CREDIT_CAP;
   slot_t: 0..SLOTS-1;
   fifo_t: 0..FIFO_DEPTH-1;
@@ -42,6 +44,10 @@ type
     credit: credit_t;
     head_fits: boolean;
     next_fits: boolean;
+    count: count_t;
+    head_need: held_t;
+    next_need: held_t;
+    third_need: held_t;
   end;
 
 var
@@ -125,6 +131,52 @@ begin
   return exists i: entry_t do entry[i].state = VALID & entry[i].vc = v & entry[i].kind = k end;
 end;
 
+function in_queue(i: entry_t; v: vc_t; k: kind_t): boolean;
+begin
+  return entry[i].state = VALID & entry[i].vc = v & entry[i].kind = k;
+end;
+
+-- age matrix scan for the need invariant: a head has no older entry, a
+-- second entry only heads, a third entry only heads and second entries
+function scan_head(i: entry_t): boolean;
+begin
+  return entry[i].state = VALID & forall j: entry_t do !entry[i].age[j] end;
+end;
+
+function scan_second(i: entry_t): boolean;
+begin
+  return entry[i].state = VALID
+         & (exists j: entry_t do entry[i].age[j] end)
+         & forall j: entry_t do entry[i].age[j] -> scan_head(j) end;
+end;
+
+function scan_third(i: entry_t): boolean;
+begin
+  return entry[i].state = VALID
+         & (exists j: entry_t do entry[i].age[j] & !scan_head(j) end)
+         & forall j: entry_t do entry[i].age[j] -> scan_head(j) | scan_second(j) end;
+end;
+
+-- did the queue issue in the previous cycle
+function popped(v: vc_t; k: kind_t): boolean;
+begin
+  return picked & entry[pick].vc = v & entry[pick].kind = k;
+end;
+
+-- reference: an entry's place in its queue, counted from the entries it
+-- must wait for and kept apart from the age matrix
+function rank(i: entry_t): count_t;
+var r: count_t;
+begin
+  r := 0;
+  for j: entry_t do
+    if entry[i].must_wait[j] & entry[j].vc = entry[i].vc & entry[j].kind = entry[i].kind then
+      r := r + 1;
+    end;
+  end;
+  return r;
+end;
+
 startstate
 begin
   for i: entry_t do
@@ -139,6 +191,10 @@ begin
       undefine queue[v][k].credit;
       queue[v][k].head_fits := false;
       queue[v][k].next_fits := false;
+      queue[v][k].count := 0;
+      queue[v][k].head_need := 0;
+      queue[v][k].next_need := 0;
+      queue[v][k].third_need := 0;
     end;
   end;
   picked := false;
@@ -210,13 +266,19 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
   var ready: array[entry_t] of boolean;
   var almost: array[entry_t] of boolean;
   var blocker: array[entry_t] of entry_t;
-  var expected: array[entry_t] of boolean;
-  var has_head: boolean;
-  var head: entry_t;
-  var has_second: boolean;
-  var second: entry_t;
-  var head_fits: array[vc_t] of array[kind_t] of boolean;
-  var next_fits: array[vc_t] of array[kind_t] of boolean;
+  var expected: boolean;
+  var head_now: array[entry_t] of boolean;
+  var second_now: array[entry_t] of boolean;
+  var third_now: array[entry_t] of boolean;
+  var has_head: array[vc_t] of array[kind_t] of boolean;
+  var fetched: held_t;
+  var was_popped: boolean;
+  var next_held: held_t;
+  var third_held: held_t;
+  var alloc_need: need_t;
+  var add: boolean;
+  var pop: boolean;
+  var size: count_t;
   begin
     k := variant_kind(x);
     for qv: vc_t do
@@ -309,37 +371,33 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
       end;
     end;
 
-    -- scan: whether the head fits, and the next entry once the head has gone
+    -- scan: heads, second and third entries of every queue
+    for i: entry_t do
+      head_now[i] := valid[i] & forall j: entry_t do !entry[i].age[j] end;
+    end;
+    for i: entry_t do
+      second_now[i] := valid[i] & !head_now[i]
+                       & forall j: entry_t do entry[i].age[j] -> head_now[j] end;
+    end;
+    for i: entry_t do
+      third_now[i] := valid[i] & !head_now[i] & !second_now[i]
+                      & forall j: entry_t do entry[i].age[j] -> head_now[j] | second_now[j] end;
+    end;
+
+    -- fetch the third need of the queue that issued in the previous cycle
     for qv: vc_t do
       for qk: kind_t do
-        if busy[qv][qk] then
-          has_head := false;
-          has_second := false;
-          for i: entry_t do
-            if entry[i].state = VALID & entry[i].vc = qv & entry[i].kind = qk then
-              count := 0;
-              for j: entry_t do
-                if entry[i].age[j] then
-                  count := count + 1;
-                end;
-              end;
-              if count = 0 then
-                has_head := true;
-                head := i;
-              elsif count = 1 then
-                has_second := true;
-                second := i;
-              end;
-            end;
-          end;
-          assert has_head "queue without a head";
-          head_fits[qv][qk] := entry[head].need <= queue[qv][qk].credit;
-          next_fits[qv][qk] := has_second
-            & entry[head].need + entry[second].need <= queue[qv][qk].credit;
-        else
-          head_fits[qv][qk] := false;
-          next_fits[qv][qk] := false;
-        end;
+        has_head[qv][qk] := false;
+      end;
+    end;
+    fetched := 0;
+    for i: entry_t do
+      if head_now[i] then
+        has_head[entry[i].vc][entry[i].kind] := true;
+      end;
+      if third_now[i] & picked & entry[pick].vc = entry[i].vc & entry[pick].kind = entry[i].kind then
+        assert fetched = 0 "two third entries in one queue";
+        fetched := entry[i].need;
       end;
     end;
 
@@ -347,7 +405,7 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
     -- every entry it must wait for has issued by now, and whose credits
     -- sufficed in this cycle after this cycle's issue
     for i: entry_t do
-      expected[i] := false;
+      expected := false;
       if entry[i].state = VALID & !(issue & p = i) then
         waits := false;
         for j: entry_t do
@@ -357,13 +415,14 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
         end;
         if !waits then
           if issue & pv = entry[i].vc & pk = entry[i].kind then
-            expected[i] := entry[p].need + entry[i].need
-                           <= queue[entry[i].vc][entry[i].kind].credit;
+            expected := entry[p].need + entry[i].need
+                        <= queue[entry[i].vc][entry[i].kind].credit;
           else
-            expected[i] := entry[i].need <= queue[entry[i].vc][entry[i].kind].credit;
+            expected := entry[i].need <= queue[entry[i].vc][entry[i].kind].credit;
           end;
         end;
       end;
+      entry[i].expected := expected;
     end;
 
     -- register the scan
@@ -375,16 +434,70 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
       else
         undefine entry[i].blocker;
       end;
-      entry[i].expected := expected[i];
     end;
+
+    alloc_need := x = LONG_WRITE ? 2 : 1;
     for qv: vc_t do
       for qk: kind_t do
-        queue[qv][qk].head_fits := head_fits[qv][qk];
-        queue[qv][qk].next_fits := next_fits[qv][qk];
+        was_popped := picked & entry[pick].vc = qv & entry[pick].kind = qk;
+        add := allocate & v = qv & k = qk;
+        pop := issue & pv = qv & pk = qk;
+        size := queue[qv][qk].count;
+
+        -- select this cycle's next and third needs
+        next_held := was_popped ? queue[qv][qk].third_need : queue[qv][qk].next_need;
+        third_held := was_popped ? fetched : queue[qv][qk].third_need;
+
+        -- register both credit results from the kept needs; an idle queue
+        -- has forgotten its credit, and its results are never used
+        if busy[qv][qk] then
+          assert has_head[qv][qk] "queue without a head";
+          queue[qv][qk].head_fits := queue[qv][qk].head_need <= queue[qv][qk].credit;
+          queue[qv][qk].next_fits := queue[qv][qk].head_need + next_held <= queue[qv][qk].credit;
+        else
+          queue[qv][qk].head_fits := false;
+          queue[qv][qk].next_fits := false;
+        end;
+
+        -- consume the head need kept for the queue, as the credit unit does
+        if pop then
+          queue[qv][qk].credit := queue[qv][qk].credit - queue[qv][qk].head_need;
+        end;
+
+        -- shift, load and bypass the needs
+        if add | pop | was_popped then
+          queue[qv][qk].count := size + (add ? 1 : 0) - (pop ? 1 : 0);
+          if pop then
+            queue[qv][qk].head_need := size > 1 ? next_held : alloc_need;
+          elsif size = 0 & add then
+            queue[qv][qk].head_need := alloc_need;
+          end;
+          queue[qv][qk].next_need := !pop & size = 1 & add ? alloc_need : next_held;
+          queue[qv][qk].third_need := add & size = 2 ? alloc_need : third_held;
+        end;
       end;
     end;
 
-    -- issue: clear the winner's valid bit and columns, consume credits
+    -- Clear every need that the next cycle does not read, so that the model
+    -- does not carry its history. No entry needs 0, so a path that moves
+    -- such a value into a need that is read breaks the need invariant.
+    for qv: vc_t do
+      for qk: kind_t do
+        pop := issue & pv = qv & pk = qk;
+        size := queue[qv][qk].count;
+        if size < 1 then
+          queue[qv][qk].head_need := 0;
+        end;
+        if pop | size < 2 then
+          queue[qv][qk].next_need := 0;
+        end;
+        if size < (pop ? 2 : 3) then
+          queue[qv][qk].third_need := 0;
+        end;
+      end;
+    end;
+
+    -- issue: clear the winner's valid bit and columns
     if issue then
       entry[p].state := ISSUED;
       undefine entry[p].age;
@@ -397,7 +510,6 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
           entry[j].must_wait[p] := false;
         end;
       end;
-      queue[pv][pk].credit := queue[pv][pk].credit - entry[p].need;
       pointer := (s + 1) % SLOTS;
       last_kind[pv] := pk;
       fifo[fill] := p;
@@ -460,4 +572,44 @@ invariant "issued entries are in the FIFO once each"
   end
   & forall f: fifo_t do
     forall g: fifo_t do f = g | f >= fill | g >= fill | fifo[f] != fifo[g] end
+  end;
+
+-- The entry table keeps the needs of each queue's first three entries in
+-- its head, next and third registers, and its count equals the entries
+-- held. In the cycle after the queue issued, the third register holds the
+-- next need, the next register is not read, and the third need is fetched
+-- from the entry that the scan finds third.
+function needs_kept(v: vc_t; k: kind_t): boolean;
+var size: count_t;
+var after_issue: boolean;
+begin
+  size := 0;
+  after_issue := popped(v, k);
+  for i: entry_t do
+    if in_queue(i, v, k) then
+      size := size + 1;
+      switch rank(i)
+        case 0:
+          if queue[v][k].head_need != entry[i].need then
+            return false;
+          end;
+        case 1:
+          if (after_issue ? queue[v][k].third_need : queue[v][k].next_need) != entry[i].need then
+            return false;
+          end;
+        case 2:
+          if after_issue ? !scan_third(i) : (queue[v][k].third_need != entry[i].need) then
+            return false;
+          end;
+      end;
+    end;
+  end;
+  return queue[v][k].count = size;
+end;
+
+invariant "queue needs are those of its first three entries"
+  forall v: vc_t do
+    forall k: kind_t do
+      needs_kept(v, k)
+    end
   end;

@@ -51,7 +51,7 @@ check() {
          --set-capacity 1073741824 --output "$out/$name.c" "$out/$name.m" \
      || ! cc -std=gnu11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
     echo "  FAIL (does not build)"
-    summary+=("$(printf '%-28s %s' "$name" "FAIL (does not build)")")
+    summary+=("$(printf '%-32s %s' "$name" "FAIL (does not build)")")
     failed=$((failed + 1))
     return
   fi
@@ -79,7 +79,7 @@ check() {
     verdict="FAIL (expected '$expect', got '${error:-exit $status}')"
   fi
   echo "  ${figures:-no figures} ${threads} threads, ${wall} s wall; $verdict"
-  summary+=("$(printf '%-28s %s' "$name" "$verdict")")
+  summary+=("$(printf '%-32s %s' "$name" "$verdict")")
   if [[ "$verdict" == PASS* ]]; then
     passed=$((passed + 1))
   else
@@ -102,6 +102,20 @@ check message_admission pass
 # pipeline model
 derive pipeline egq_pipeline
 check pipeline pass
+
+# pipeline model at four entries, VC 0 only, so that a queue holds three
+# entries in the cycle after it issued and its third need is fetched
+deep=('s/^  ENTRIES: 3;/  ENTRIES: 4;/'
+      's/^    (!allocate -> v = 0 & x = WRITE & credit = 0)$/    v = 0 \& (!allocate -> x = WRITE \& credit = 0)/')
+derive pipeline_deep egq_pipeline "${deep[@]}"
+check pipeline_deep pass
+
+# five entries, VC 0 writes and plain reads with one ordering ID, so that a
+# fourth entry stands behind the one fetched as third
+long=('s/^  ENTRIES: 3;/  ENTRIES: 5;/' 's/^  id_t: scalarset(2);/  id_t: scalarset(1);/'
+      's/^    (!allocate -> v = 0 & x = WRITE & credit = 0)$/    v = 0 \& (x = WRITE | x = LONG_WRITE | x = READ) \& (!allocate -> x = WRITE \& credit = 0)/')
+derive pipeline_long egq_pipeline "${long[@]}"
+check pipeline_long pass
 
 # broken rules that each model must catch
 derive broken_ro_read egq_message \
@@ -134,7 +148,7 @@ check broken_r1 "queue without a head"
 
 derive broken_no_mask egq_pipeline \
   's/^      ready_now\[i\] := (entry\[i\]\.ready & !(picked & pick = i))$/      ready_now[i] := entry[i].ready/'
-check broken_no_mask "two ready entries in one queue"
+check broken_no_mask "entry issued twice"
 
 derive broken_no_bypass egq_pipeline \
   's/^                      | (entry\[i\]\.almost & picked & entry\[i\]\.blocker = pick);$/                      ;/'
@@ -147,6 +161,41 @@ check broken_one_credit_result "credits exceeded"
 derive broken_ido_any_id egq_pipeline \
   's/^    return id = entry\[j\]\.id;$/    return false;/'
 check broken_ido_any_id "ordering rule broken"
+
+# wrong forms of the kept needs, caught by the need invariant
+third_bypass='s/^          queue\[qv\]\[qk\]\.third_need := add & size = 2 ? alloc_need : third_held;$/          queue[qv][qk].third_need := third_held;/'
+next_not_shifted='s/^        next_held := was_popped ? queue\[qv\]\[qk\]\.third_need : queue\[qv\]\[qk\]\.next_need;$/        next_held := queue[qv][qk].next_need;/'
+third_not_fetched='s/^        third_held := was_popped ? fetched : queue\[qv\]\[qk\]\.third_need;$/        third_held := queue[qv][qk].third_need;/'
+needs="queue needs are those of its first three entries"
+
+derive broken_third_bypass egq_pipeline "$third_bypass"
+check broken_third_bypass "$needs"
+
+derive broken_third_behind_one egq_pipeline \
+  's/^          queue\[qv\]\[qk\]\.third_need := add & size = 2 ? alloc_need : third_held;$/          queue[qv][qk].third_need := add \& size = 1 ? alloc_need : third_held;/'
+check broken_third_behind_one "$needs"
+
+derive broken_next_not_shifted egq_pipeline "$next_not_shifted"
+check broken_next_not_shifted "$needs"
+
+derive broken_third_not_fetched egq_pipeline "${deep[@]}" "$third_not_fetched"
+check broken_third_not_fetched "$needs"
+
+derive broken_third_unmasked egq_pipeline "${long[@]}" \
+  's/^                      & forall j: entry_t do entry\[i\]\.age\[j\] -> head_now\[j\] | second_now\[j\] end;$/                      ;/'
+check broken_third_unmasked "two third entries in one queue"
+
+# the same wrong needs without the need invariant and with every unread need
+# kept as the RTL keeps it, so that the credit check must catch them
+unread=('/^    -- Clear every need that the next cycle/,/^$/d' '/^invariant "queue needs/,$d')
+derive broken_third_bypass_credit egq_pipeline "${unread[@]}" "$third_bypass"
+check broken_third_bypass_credit "credits exceeded"
+
+derive broken_next_not_shifted_credit egq_pipeline "${unread[@]}" "$next_not_shifted"
+check broken_next_not_shifted_credit "credits exceeded"
+
+derive broken_third_not_fetched_credit egq_pipeline "${long[@]}" "${unread[@]}" "$third_not_fetched"
+check broken_third_not_fetched_credit "credits exceeded"
 
 # stronger readings of the specification, each with its counterexample: a
 # WRR table that gives a VC no slot, and an issue, not only a candidate, in

@@ -350,11 +350,15 @@ the placer leaves them to routing.
 Power grid
 ----------
 
-Signals use M1 to M7. The grid is M1 and M2 rails, M5, M6 and M7 straps, and
+Signals use M2 to M7. The grid is M1 and M2 rails, M5, M6 and M7 straps, and
 M8 and M9 straps fed from a bump array of 50 um pitch in x and y, VDD and VSS
 alternating like a checkerboard, the first bump at (25, 25) um from the die's
 lower-left corner. Each bump is a 16 um square pad that feeds its rail's M9
 straps under it, and those points are the feed points of the IR-drop check.
+M8 and M9 carry no signals, so they are covered with straps 2 um wide at the
+deck's 1 um spacing for that width, VDD and VSS alternating, and both layers
+are the block's supply pins. Each rail then has a strap every 6 um on each
+layer, and a bump pad lands on two or three straps of its rail.
 The static drop must stay within 3% per rail at 1.25 times full-load power,
 so the check holds it to 2.4% at the workload's own power. The workload is
 the steady window of the full-load run, from ``load_start_ns`` to
@@ -370,7 +374,11 @@ standard-cell power. Partial load is one VC at a quarter of line rate, at
 most 40% of full load, for standard cells alone and with SRAM power scaled by
 access counts from the estimates of 1.5 mW per 128x64 and 1.0 mW per 64x64
 macro at full load. The macros have only a typical view, so every figure that
-rests on them is an estimate.
+rests on them is an estimate. The kit's Liberty for the register files
+carries a placeholder energy of 1.345 pJ on every clock edge (about 4.3 mW a
+macro at 800 MHz), so the flow and sign-off read a copy written at build time
+without internal and leakage power, and each macro's power is the estimate
+above alone.
 
 Test
 ----

@@ -31,6 +31,7 @@ include flow/flow.mk
 include flow/measure.mk
 include flow/power.mk
 include flow/reset.mk
+include flow/ir.mk
 include flow/handoff.mk
 
 # sign-off runs

@@ -4,16 +4,23 @@
 # network, so endpoints whose clock branches part early are left short. These procedures read the real
 # analysis, with both, and delay each such endpoint's input by a chain of buffers.
 
-# Return {name {pin buffers}} for every hold endpoint short of the margin at either corner
-proc hold_fix_plan {margin step_ps setup_reserve} {
+# Return {name {pin buffers}} for every hold endpoint short of the margin at either corner. A register file's
+# input pin is held to macro_margin instead, when it is given.
+# find_timing_paths takes its slack bound in the library's time unit (ps), not in seconds.
+proc hold_fix_plan {margin step_ps setup_reserve {macro_margin ""}} {
+    if {$macro_margin eq ""} {
+        set macro_margin $margin
+    }
     set plan {}
     foreach scene {fast slow} {
         set step [dict get $step_ps $scene]
-        foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+        foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {max($margin, $macro_margin)}]] {
             set pin [get_property $path_end endpoint]
             if {[get_property $pin is_port]} continue
             set slack [sta::time_sta_ui [$path_end slack]]
-            set count [expr {int(ceil(($margin - $slack) / $step))}]
+            set target [expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? $macro_margin : $margin}]
+            if {$slack >= $target} continue
+            set count [expr {int(ceil(($target - $slack) / $step))}]
             set name [get_full_name $pin]
             if {![dict exists $plan $name] || [lindex [dict get $plan $name] 1] < $count} {
                 dict set plan $name [list $pin $count]

@@ -55,12 +55,12 @@ global_route -end_incremental -congestion_report_file $reports/5_route_congestio
 global_connect
 estimate_parasitics -global_routing
 report_corners "global route, setup repaired"
-if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $grt_hold_margin} {
+if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < max($grt_hold_margin, $grt_macro_hold_margin)} {
     step "hold repair at global route"
     detailed_placement
     global_route -start_incremental
     for {set pass 1} {$pass <= $hold_fix_passes} {incr pass} {
-        set plan [hold_fix_plan $grt_hold_margin $hold_fix_step $hold_fix_setup_reserve]
+        set plan [hold_fix_plan $grt_hold_margin $hold_fix_step $hold_fix_setup_reserve $grt_macro_hold_margin]
         if {![dict size $plan]} break
         puts "Hold fix pass $pass: [hold_fix_apply $plan $hold_fix_buffer] buffers"
         estimate_parasitics -global_routing

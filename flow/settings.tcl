@@ -179,10 +179,11 @@ set grt_repair_hold [expr {[info exists ::env(FLOW_GRT_REPAIR_HOLD)] ? $::env(FL
 set grt_setup_margin 10
 # Slew margin in percent of the limit for the design repair at global route
 set grt_slew_margin 20
-# Hold margin at global route, taken with the clock derate off. With 35 ps the real analysis read +2.5 ps (SS) and
-# -1.5 ps (FF) on the global route and -11.3 and -24.7 ps on extracted wires: extraction puts the launch clock
-# about 12 ps earlier and the register files' write data 4 ps faster.
-set grt_hold_margin 60
+# Hold margins at global route, in the real analysis. Extraction moved hold slack by -7 ps on average
+# (-19 ps at worst) from the global route's estimate, and on the register files' write data by -15 ps
+# (-25 ps): it puts the launch clock about 12 ps earlier and the write data 4 ps faster.
+set grt_hold_margin 18
+set grt_macro_hold_margin 28
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Final

@@ -73,8 +73,9 @@ def main():
     pixels[numpy.isnan(grid)] = (90, 90, 90)
     pixels = numpy.repeat(numpy.repeat(pixels[::-1], SCALE, axis=0), SCALE, axis=1)
     write_png(out, pixels)
-    print(f"ir_map: {len(drops)} {layer} points, worst drop {worst * 1000:.1f} mV "
-          f"({100 * worst / supply:.2f}% of {supply} V), wrote {out}")
+    # A ground net's ideal voltage is 0 V, so its drop is given in mV alone
+    share = f" ({100 * worst / supply:.2f}% of {supply} V)" if supply > 0 else ""
+    print(f"ir_map: {len(drops)} {layer} points, worst drop {worst * 1000:.1f} mV{share}, wrote {out}")
 
 
 if __name__ == "__main__":

@@ -140,3 +140,19 @@ Runs
      - 0
      - 0 (46 of 228 windows)
      - 14,958 cells with fill + 3,230 macros
+   * - ``closure-signoff.rst``, trial run (tree by structure, dense M8/M9, before the hold-fix correction)
+     - GDS, sign-off ir, electrical and power
+     - +17.6
+     - 0
+     - -11.3 (SS), -24.7 (FF)
+     - 0
+     - 0
+     - 68,115 cells
+   * - ``closure-signoff.rst``, release run, clean ``make signoff`` of ``7ee667b``
+     - GDS, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +13.3 (SS), +16.6 (TT), +7.4 (FF)
+     - 0
+     - 0 (258 rules)
+     - 71,226 cells, 21,136.3 um2 die

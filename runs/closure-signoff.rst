@@ -215,9 +215,19 @@ M5 to M7, where it would cost signal tracks.
      - 1.24% (8.7 mV)
      - ``payload_ram.u_bank2_clock_buffer`` (VDD), ``clkbuf_3_7_0_clk_write`` (VSS)
 
-The trial and release databases were not split by layer in this session;
-``make ir_split`` on the release run's sign-off folder was started after it
-and is not recorded here.
+``make ir_split`` on the release run's sign-off folder (its database and
+powers; the baseline equals sign-off's 8.90 mV and 8.71 mV) splits the worst
+drop of each rail by making one layer nearly ideal at a time. The shares
+overlap, since the rails and meshes carry current in parallel. Most of what
+is left is local, in the M1 and M2 rails and the V1 cuts under the large
+clock buffers; the top meshes take about a quarter each::
+
+    VDD 8.90 mV at payload_ram.u_bank2_clock_buffer (105.894, 72.630) um
+      ideal alone:  M9 -2.37  M8 -2.47  M7 -2.32  M6 -1.85  M5 -1.64  V4 -0.46
+                    V3 -0.64  V2 -0.42  M2 -4.18  V1 -3.11  M1 -4.10 mV
+    VSS 8.71 mV at clkbuf_3_7_0_clk_write (118.962, 38.880) um
+      ideal alone:  M9 -1.47  M8 -1.51  M7 -1.28  M6 -1.20  M5 -0.82  V4 -0.24
+                    V3 -0.32  V2 -0.21  M2 -4.59  V1 -0.44  M1 -4.58 mV
 
 Partial-load power
 ------------------

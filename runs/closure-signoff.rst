@@ -267,6 +267,18 @@ change to the busy terms that this session did not make.
      - 46.7%
      - 35.9%
 
+The release run's power check (``make power_ratios``, final netlist and
+SPEF at TT, with the register files' estimate shown apart)::
+
+    FIGURE idle_power_mw 0.475
+    FIGURE full_load_power_mw 17.348
+    FIGURE partial_power_mw 8.106
+    FIGURE sram_full_load_power_mw 16.500 (estimate)
+    FIGURE sram_partial_power_mw 4.054 (estimate)
+    PASS idle_power_pct 2.74 <= 15
+    FAIL partial_power_pct 46.73 > 40
+    PASS partial_power_with_sram_pct 35.93 <= 40
+
 Sign-off
 --------
 

@@ -298,6 +298,13 @@ netlist's vector ports and which could not build its faulty netlist. The case
 was corrected after the run (``5def348``) and fails chains 3 and 5, and no
 other, on the release netlist.
 
+``signoff run --release`` on the same database and pending list, run
+afterwards with its own output folder, compared the figures with the
+recorded ``runs/signoff.csv`` and gave::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS hazelwood_egq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

@@ -39,8 +39,8 @@ began, and no other input differs. The make target ended with an error from
 two own checks: partial-load power, which is pending, and the scan check's
 bad-input case, whose pattern no longer matched the netlist's vector ports;
 the case was corrected in `5def348` and fails as it must on the release
-netlist. `signoff run --release` was started on the release database after
-the run (`runs/closure-signoff.rst` says how far it got).
+netlist. `signoff run --release` on the release database afterwards gave
+SIGNOFF PASS with 29 checks passed, the record among them.
 Commits after `7ee667b` change the pending list, documents, run records, the
 scan check's bad-input case and the IR map script; no input of the flow.
 

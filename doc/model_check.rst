@@ -247,6 +247,16 @@ adds behaviours. Releasing the entry as the read unit takes it is earlier
 than the design, which releases it once the header row has been read, so
 entries are reused as early as possible.
 
+The scheduler's root clock gate is modelled by its enable. It is open in a
+cycle with an allocation and in the two cycles after an allocation, an
+issue, a FIFO pop or a credit update. A cycle in which it is closed must
+change no register of the model: no issue, and no change of any entry's
+state, rows, ready or one-blocker bit, of any queue's credit, count, needs or
+credit results, of the pointer, the last types, the previous pick or the
+FIFO. This checks that the scheduler reaches a fixed point two edges after its
+last event, which the enable relies on. The model does not have the WRR order
+registers, whose settling the plan argues separately.
+
 The entries are one of seven variants: a write needing one or two credits, a
 read with or without IDO, and a completion plain, with RO or with IDO, each
 with one of two ordering IDs. RO and IDO only shape the dependency row built
@@ -390,23 +400,23 @@ Results
    * - ``message_order``
      - 570,855
      - 1,720,883
-     - 32
+     - 30
    * - ``message_admission``
      - 2,698,886
      - 8,249,557
-     - 49
+     - 50
    * - ``pipeline``
-     - 1,646,007
-     - 10,134,949
-     - 117
+     - 1,844,930
+     - 12,066,234
+     - 145
    * - ``pipeline_deep``
-     - 786,984
-     - 4,252,024
-     - 60
+     - 934,612
+     - 5,187,946
+     - 71
    * - ``pipeline_long``
-     - 149,944
-     - 488,018
-     - 7
+     - 188,527
+     - 625,960
+     - 9
 
 The seconds are the verifier's own, with four threads on a shared machine,
 and include the liveness check of ``message_order``. No model found an error
@@ -542,6 +552,21 @@ pipeline model most steps are clock cycles.
      - Four writes of one queue, and a fifth allocated in the cycle in which
        the first issues. In the cycle after, the fourth and fifth writes are
        both taken as third.
+   * - ``broken_gate_one_cycle``
+     - the scheduler's root stays open for one cycle after an event, not two
+     - closed gate
+     - 3
+     - One write allocated with its credit. Its ready bit and credit result
+       are registered in the cycle after, and it is issued in the second
+       cycle after, behind the closed gate.
+   * - ``broken_gate_no_pop``
+     - a FIFO pop does not open the scheduler's root
+     - closed gate
+     - 8
+     - A write and a read of VC 0 fill the two FIFO places, and a second
+       write waits ready behind the full FIFO. The read unit takes the FIFO
+       head three cycles after the last allocation, and the write is issued
+       in the next cycle, behind the closed gate.
    * - ``broken_third_bypass_credit``
      - as ``broken_third_bypass``
      - credits

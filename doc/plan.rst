@@ -268,15 +268,32 @@ register bank with an enable.
    * - credit update register leaf gate (on the trunk)
      - ``fc_valid``, straight from the port
    * - write side root
-     - trunk flop of ``xbar_valid``, or write side busy
+     - trunk flop of ``xbar_valid``, a memory write or stop still to finish,
+       an entry, line or TLP returned by the read side, or the configuration
+       handshake
    * - entry table and scheduler root
-     - trunk flop of ``xbar_valid``, the update register's valid bit, or the
-       group busy
+     - trunk flop of ``xbar_valid`` with ``xbar_sop``, a credit update or
+       refund, the read side taking the FIFO head, an issue in the last
+       cycle, or any of these in the two cycles before
    * - read side root
-     - registered: an issue next cycle, a TLP in the read pipeline, or a line
-       on the link
+     - the FIFO head and a free slot, a slot that is not waiting for its
+       line, a waiting slot whose line may have been marked or stopped at the
+       last edge, a line in the decode, align, output or skid stage, or a
+       return pulse
    * - macro root
-     - registered: a write or a read next cycle
+     - a memory write, or any read side term that can start a read
+
+Each root opens only for an edge at which one of its registers can change.
+Every enable is an OR of register outputs of the cycle before that edge, or
+of the AND of two of them, so that it crosses the block to its gate within the
+cycle. Between lines of a cut-through TLP the read slot waits with its clock
+stopped. A trunk flop records that the write side marked or stopped a line at
+the last edge, and only then is the waiting slot clocked to look again. The
+scheduler reaches a fixed point two edges after its last allocation, credit
+update, FIFO pop, table write or issue, because its scan, credit and order
+registers are each loaded from registers that those events load. Its root
+therefore stays open for two cycles after each of them, and it is closed
+while a TLP waits in the FIFO for the read slot.
 
 While the synchronized core reset is asserted every enable is forced on, so
 every synchronous reset takes effect behind closed gates (finding R7).

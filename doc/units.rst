@@ -320,6 +320,20 @@ Configuration, sleep and clocks
    * - ``read_busy``
      - ``egq_read`` to ``egq_clock_ctrl``
      - a TLP in the read pipeline or ``link_valid`` high
+   * - ``write_work``
+     - ``egq_write`` to ``egq_clock_ctrl``
+     - a memory write, a stop or an error pulse that the next edge ends
+   * - ``sched_issued``
+     - ``egq_sched`` to ``egq_clock_ctrl``
+     - a queue issued in the last cycle
+   * - ``read_fetch``, ``read_parked``, ``read_free``
+     - ``egq_read`` to ``egq_clock_ctrl``
+     - the read slot holds a TLP that can go, holds one that waits for its
+       line, or is empty
+   * - ``read_stages``, ``read_returns``
+     - ``egq_read`` to ``egq_clock_ctrl``
+     - a line in the decode, align, output or skid stage, a refund or an
+       error pulse; an entry, line or TLP returned to the write side
    * - ``core_idle``
      - ``egq_clock_ctrl`` to ``egq_aon``
      - registered; none of the busy signals is set; forced low in core reset

@@ -59,6 +59,7 @@ var
   last_kind: array[vc_t] of kind_t;
   fifo: array[fifo_t] of entry_t;
   fill: fill_t;
+  quiet: 1..3;
 
 function variant_kind(x: variant_t): kind_t;
 begin
@@ -205,6 +206,7 @@ begin
   end;
   undefine fifo;
   fill := 0;
+  quiet := 3;
 end;
 
 -- read unit takes the FIFO head, not earlier than the cycle after its
@@ -228,6 +230,7 @@ begin
   end;
   fill := fill - 1;
   undefine fifo[fill];
+  quiet := 1;
 end;
 
 -- credit update for a queue with waiting entries, taken at an edge
@@ -237,7 +240,41 @@ ruleset v: vc_t; k: kind_t do
   ==>
   begin
     queue[v][k].credit := queue[v][k].credit + 1;
+    quiet := 1;
   end;
+end;
+
+-- The scheduler's root gate is open in a cycle with an allocation, and for
+-- two cycles after an allocation, an issue, a FIFO pop or a credit update.
+-- quiet counts the cycles since the last of these, saturating at three.
+function entry_same(a: entry_rec_t; b: entry_rec_t): boolean;
+begin
+  if a.state != b.state | a.ready != b.ready | a.almost != b.almost then
+    return false;
+  end;
+  if a.almost & a.blocker != b.blocker then
+    return false;
+  end;
+  if a.state = VALID then
+    for j: entry_t do
+      if a.age[j] != b.age[j] | a.dep[j] != b.dep[j] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function queue_same(a: queue_rec_t; b: queue_rec_t): boolean;
+begin
+  if isundefined(a.credit) != isundefined(b.credit) then
+    return false;
+  end;
+  if !isundefined(a.credit) & a.credit != b.credit then
+    return false;
+  end;
+  return a.head_fits = b.head_fits & a.next_fits = b.next_fits & a.count = b.count
+         & a.head_need = b.head_need & a.next_need = b.next_need & a.third_need = b.third_need;
 end;
 
 -- One clock cycle, with an allocation or none. Every value is first
@@ -279,7 +316,27 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
   var add: boolean;
   var pop: boolean;
   var size: count_t;
+  var gate_open: boolean;
+  var entry_before: array[entry_t] of entry_rec_t;
+  var queue_before: array[vc_t] of array[kind_t] of queue_rec_t;
+  var picked_before: boolean;
+  var pick_before: entry_t;
+  var pointer_before: slot_t;
+  var last_kind_before: array[vc_t] of kind_t;
+  var fill_before: fill_t;
+  var fifo_before: array[fifo_t] of entry_t;
   begin
+    gate_open := allocate | quiet <= 2;
+    entry_before := entry;
+    queue_before := queue;
+    picked_before := picked;
+    if picked then
+      pick_before := pick;
+    end;
+    pointer_before := pointer;
+    last_kind_before := last_kind;
+    fill_before := fill;
+    fifo_before := fifo;
     k := variant_kind(x);
     for qv: vc_t do
       for qk: kind_t do
@@ -563,6 +620,26 @@ ruleset allocate: boolean; v: vc_t; x: variant_t; id: id_t; credit: credit_t do
         end;
       end;
     end;
+
+    -- a cycle with its root gate closed must change no register
+    if !gate_open then
+      assert !issue "issue behind a closed gate";
+      assert picked = picked_before & (!picked | pick = pick_before) & pointer = pointer_before
+             & fill = fill_before "scheduler changed behind a closed gate";
+      for v2: vc_t do
+        assert last_kind[v2] = last_kind_before[v2] "scheduler changed behind a closed gate";
+        for k2: kind_t do
+          assert queue_same(queue[v2][k2], queue_before[v2][k2]) "scheduler changed behind a closed gate";
+        end;
+      end;
+      for f: fifo_t do
+        assert f >= fill | fifo[f] = fifo_before[f] "scheduler changed behind a closed gate";
+      end;
+      for i: entry_t do
+        assert entry_same(entry[i], entry_before[i]) "scheduler changed behind a closed gate";
+      end;
+    end;
+    quiet := allocate | issue ? 1 : (quiet = 3 ? 3 : quiet + 1);
   end;
 end;
 

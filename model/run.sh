@@ -197,6 +197,16 @@ check broken_next_not_shifted_credit "credits exceeded"
 derive broken_third_not_fetched_credit egq_pipeline "${long[@]}" "${unread[@]}" "$third_not_fetched"
 check broken_third_not_fetched_credit "credits exceeded"
 
+# root gate closed too early: one cycle of settling after an event, or none
+# after a FIFO pop
+derive broken_gate_one_cycle egq_pipeline \
+  's/^    gate_open := allocate | quiet <= 2;$/    gate_open := allocate | quiet <= 1;/'
+check broken_gate_one_cycle "issue behind a closed gate"
+
+derive broken_gate_no_pop egq_pipeline \
+  '/^  undefine fifo\[fill\];$/{n;d}'
+check broken_gate_no_pop "issue behind a closed gate"
+
 # stronger readings of the specification, each with its counterexample: a
 # WRR table that gives a VC no slot, and an issue, not only a candidate, in
 # the cycle after an entry's only blocker has issued

@@ -9,10 +9,25 @@ module egq_clock_ctrl (
   input        scan_en,
 
   input        xbar_valid,
+  input        xbar_sop,
   input        fc_pending,
   input        write_busy,
   input        sched_busy,
   input        read_busy,
+
+  input        write_work,
+  input        config_busy,
+  input        mark_valid,
+  input        stop_valid,
+  input        payload_wen,
+  input        header_wen,
+  input        sched_issued,
+  input        iss_valid,
+  input        read_fetch,
+  input        read_parked,
+  input        read_free,
+  input        read_stages,
+  input        read_returns,
 
   output       clk_write,
   output       clk_sched,
@@ -28,31 +43,49 @@ module egq_clock_ctrl (
 
   wire busy = write_busy | sched_busy | read_busy;
 
-  // Capture xbar_valid on the trunk for the write-side and scheduler roots
+  // Capture xbar_valid, and xbar_valid with a header, on the trunk
+  // The first opens the write side's root for the line's edge, the second the scheduler's for an allocation.
   reg valid_seen;
+  reg header_seen;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_seen <= 1'b0;
+      header_seen <= 1'b0;
     end else begin
       valid_seen <= xbar_valid;
+      header_seen <= xbar_valid & xbar_sop;
     end
   end
 
-  // Register each group's enable a cycle ahead of its work
-  reg write_next;
-  reg sched_next;
-  reg read_next;
+  // Note a payload line marked or stopped at the last edge, which can let a waiting read slot go
+  reg line_event;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_next <= 1'b0;
-      sched_next <= 1'b0;
-      read_next <= 1'b0;
+      line_event <= 1'b0;
     end else begin
-      write_next <= write_busy | read_busy;
-      sched_next <= busy;
-      read_next <= sched_busy | read_busy;
+      line_event <= mark_valid | stop_valid;
+    end
+  end
+
+  // The read side takes the issue FIFO head when its slot is free
+  wire read_take = iss_valid & read_free;
+
+  // Keep the scheduler's root open for two cycles after each event that can change its scan results
+  // An allocation, a credit update, a FIFO pop or a table write settles in the two edges after it, and an issue in
+  // the two edges after its own; sched_issued covers the first of these for an issue.
+  wire sched_event = header_seen | fc_pending | read_take;
+  reg  sched_settle_1;
+  reg  sched_settle_2;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sched_settle_1 <= 1'b0;
+      sched_settle_2 <= 1'b0;
+    end else begin
+      sched_settle_1 <= sched_event;
+      sched_settle_2 <= sched_settle_1 | sched_issued;
     end
   end
 
@@ -111,30 +144,38 @@ module egq_clock_ctrl (
   // Keep every root open in reset, for a few cycles after it, and while the holds change
   wire force_on = ~rst_n | opening | (sleep_hold & ~sleep_ready);
 
+  // Open each root only for an edge at which one of its registers can change
+  // Every term is a register output of the cycle before that edge, or an AND or OR of two of them.
+  wire read_wake = read_parked & line_event;
+  wire write_enable = force_on | valid_seen | write_work | read_returns | config_busy;
+  wire sched_enable = force_on | sched_event | sched_issued | sched_settle_1 | sched_settle_2;
+  wire read_enable = force_on | read_fetch | read_take | read_wake | read_stages | read_returns;
+  wire mem_enable = force_on | payload_wen | header_wen | read_fetch | read_take | read_wake;
+
   egq_icg write_gate (
     .clk         (clk),
-    .enable      (force_on | valid_seen | write_next),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_write)
   );
 
   egq_icg sched_gate (
     .clk         (clk),
-    .enable      (force_on | valid_seen | fc_pending | sched_next),
+    .enable      (sched_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_sched)
   );
 
   egq_icg read_gate (
     .clk         (clk),
-    .enable      (force_on | read_next),
+    .enable      (read_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_read)
   );
 
   egq_icg mem_gate (
     .clk         (clk),
-    .enable      (force_on | sched_next),
+    .enable      (mem_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_mem)
   );

@@ -52,7 +52,12 @@ module egq_read (
   output reg     link_poison,
   output reg [511:0] link_data,
 
-  output         read_busy
+  output         read_busy,
+  output         read_fetch,
+  output         read_parked,
+  output         read_free,
+  output         read_stages,
+  output         read_returns
 );
 
   genvar k;
@@ -174,6 +179,18 @@ module egq_read (
       r_line <= go ? look_next : iss_first_line;
       r_missing <= go & next_missing;
       r_late <= go ? next_late : iss_poison;
+    end
+  end
+
+  // Note a slot that waits for its line to be written or stopped
+  // Nothing else can let it go, so its clock may stop until a line is marked or stopped.
+  reg r_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      r_wait <= 1'b0;
+    end else begin
+      r_wait <= slot_valid & advance & needs_read & ~line_ok;
     end
   end
 
@@ -451,5 +468,12 @@ module egq_read (
   assign read_busy = r_busy | d_valid | a_valid | o_valid | s_valid |
                      rel_entry_valid | release_valid | done_valid | refund_valid |
                      err_ecc_corrected | err_ecc_uncorrectable;
+
+  // Tell the clock control what the next edge can change
+  assign read_fetch = r_busy & ~r_wait;
+  assign read_parked = r_busy & r_wait;
+  assign read_free = ~r_busy;
+  assign read_stages = d_valid | a_valid | o_valid | s_valid | refund_valid | err_ecc_corrected | err_ecc_uncorrectable;
+  assign read_returns = rel_entry_valid | release_valid | done_valid;
 
 endmodule

@@ -36,7 +36,8 @@ module egq_sched #(
 
     input  wire                          table_busy,
     input  wire                          fc_pending,
-    output wire                          sched_busy
+    output wire                          sched_busy,
+    output wire                          sched_issued
 );
 
     localparam N = HEADER_ENTRIES;
@@ -299,5 +300,8 @@ module egq_sched #(
     assign {iss_entry, iss_vc, iss_type, iss_first_line, iss_dwords, iss_poison} = fifo_data[W-1:0];
 
     assign sched_busy = table_busy | fifo_valid[0] | fc_pending;
+
+    // An issue in the last cycle, whose scan results are still settling
+    assign sched_issued = |last_queue;
 
 endmodule

@@ -74,6 +74,7 @@ module egq_write #(
   output     [191:0] header_wdata,
 
   output             write_busy,
+  output             write_work,
   output reg         err_malformed
 );
 
@@ -462,5 +463,13 @@ module egq_write #(
                     | err_malformed
                     | (malformed_pending != 2'd0)
                     | config_busy;
+
+  // Registers that change at the next edge without a new line
+  assign write_work = payload_wen
+                    | header_wen
+                    | stop_valid
+                    | stop_pending
+                    | err_malformed
+                    | (malformed_pending != 2'd0);
 
 endmodule

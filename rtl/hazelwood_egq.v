@@ -84,32 +84,19 @@ module hazelwood_egq #(
   wire write_busy;
   wire sched_busy;
   wire read_busy;
+  wire write_work;
+  wire sched_issued;
+  wire read_fetch;
+  wire read_parked;
+  wire read_free;
+  wire read_stages;
+  wire read_returns;
   wire fc_pending;
   wire sleep_req;
   wire sleep_hold;
   wire fc_hold;
   wire sleep_ready;
   wire core_idle;
-
-  egq_clock_ctrl clock_ctrl (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .xbar_valid  (xbar_valid),
-    .fc_pending  (fc_pending),
-    .write_busy  (write_busy),
-    .sched_busy  (sched_busy),
-    .read_busy   (read_busy),
-    .clk_write   (clk_write),
-    .clk_sched   (clk_sched),
-    .clk_read    (clk_read),
-    .clk_mem     (clk_mem),
-    .sleep_req   (sleep_req),
-    .sleep_hold  (sleep_hold),
-    .fc_hold     (fc_hold),
-    .sleep_ready (sleep_ready),
-    .core_idle   (core_idle)
-  );
 
   // Keep the input stage on the trunk, so that the first line after idle is captured
   wire [11:0]  accept_next;
@@ -267,6 +254,7 @@ module hazelwood_egq #(
     .header_waddr     (header_waddr),
     .header_wdata     (header_wdata),
     .write_busy       (write_busy),
+    .write_work       (write_work),
     .err_malformed    (err_malformed)
   );
 
@@ -426,7 +414,8 @@ module hazelwood_egq #(
     .iss_poison      (iss_poison),
     .table_busy      (table_busy),
     .fc_pending      (fc_pending),
-    .sched_busy      (sched_busy)
+    .sched_busy      (sched_busy),
+    .sched_issued    (sched_issued)
   );
 
   wire       refund_valid;
@@ -511,7 +500,47 @@ module hazelwood_egq #(
     .link_type             (link_type),
     .link_poison           (link_poison),
     .link_data             (link_data),
-    .read_busy             (read_busy)
+    .read_busy             (read_busy),
+    .read_fetch            (read_fetch),
+    .read_parked           (read_parked),
+    .read_free             (read_free),
+    .read_stages           (read_stages),
+    .read_returns          (read_returns)
+  );
+
+  // Root clock gates, opened by the work terms of every unit
+  egq_clock_ctrl clock_ctrl (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .xbar_valid   (xbar_valid),
+    .xbar_sop     (xbar_sop),
+    .fc_pending   (fc_pending),
+    .write_busy   (write_busy),
+    .sched_busy   (sched_busy),
+    .read_busy    (read_busy),
+    .write_work   (write_work),
+    .config_busy  (config_busy),
+    .mark_valid   (mark_valid),
+    .stop_valid   (stop_valid),
+    .payload_wen  (payload_wen),
+    .header_wen   (header_wen),
+    .sched_issued (sched_issued),
+    .iss_valid    (iss_valid),
+    .read_fetch   (read_fetch),
+    .read_parked  (read_parked),
+    .read_free    (read_free),
+    .read_stages  (read_stages),
+    .read_returns (read_returns),
+    .clk_write    (clk_write),
+    .clk_sched    (clk_sched),
+    .clk_read     (clk_read),
+    .clk_mem      (clk_mem),
+    .sleep_req    (sleep_req),
+    .sleep_hold   (sleep_hold),
+    .fc_hold      (fc_hold),
+    .sleep_ready  (sleep_ready),
+    .core_idle    (core_idle)
   );
 
   egq_ram_64x64 header_ram (

@@ -7,7 +7,7 @@ MEASURE_FINAL_DB ?= $(FLOW_OUT)/6_final.odb
 MEASURE_LOGS ?= $(FLOW_OUT)/logs
 MEASURE_OPENROAD := FLOW_OUT=$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp openroad -no_init -no_splash -exit
 
-.PHONY: measure measure_utilization measure_skew measure_vt_mix measure_clock_gating measure_cases
+.PHONY: measure measure_utilization measure_skew measure_vt_mix measure_clock_gating measure_cases root_enables
 
 measure: measure_utilization measure_skew measure_vt_mix measure_clock_gating measure_cases
 
@@ -27,6 +27,12 @@ measure_skew: $(MEASURE_FINAL_DB)
 measure_vt_mix: $(MEASURE_FINAL_DB)
 	@mkdir -p $(MEASURE_LOGS)
 	set -o pipefail; MEASURE_DB=$(MEASURE_FINAL_DB) $(MEASURE_OPENROAD) flow/measure_vt_mix.tcl 2>&1 | tee $(MEASURE_LOGS)/measure_vt_mix.log
+
+# Setup of the root-gate enables at placement, with the tree budgeted as placement budgets it
+root_enables: $(FLOW_OUT)/3_place.odb
+	@mkdir -p $(MEASURE_LOGS)
+	set -o pipefail; MEASURE_DB=$(FLOW_OUT)/3_place.odb $(MEASURE_OPENROAD) flow/report_root_enables.tcl 2>&1 | tee $(MEASURE_LOGS)/root_enables.log
+	tests/cases/root_enables_late_gates.sh $(FLOW_OUT)
 
 # Share of the flops behind a clock gate
 measure_clock_gating: $(MEASURE_FINAL_DB)

@@ -52,12 +52,26 @@ puts "power: reading $activity under $scope"
 read_vcd -scope $scope $activity
 tee -variable annotation {report_activity_annotation}
 
-# Write the groups and the annotation counts
+# Sum the hold repair's buffers, which the groups count as logic
+set hold_count 0
+set hold_power {0.0 0.0 0.0 0.0}
+set scene [sta::parse_scene {}]
+foreach cell [get_cells *] {
+    if {![regexp {^hold(_fix_)?[0-9]+$} [get_full_name $cell]]} continue
+    incr hold_count
+    set hold_power [lmap sum $hold_power part [sta::instance_power $cell $scene] {expr {$sum + $part}}]
+}
+lassign $hold_power hold_internal hold_switching hold_leakage hold_total
+puts "power: $hold_count hold buffers, [format %.6f [expr {$hold_total * 1e3}]] mW"
+
+# Write the groups, the hold buffers and the annotation counts
 tee -variable groups {report_power -format json -digits 6}
 set handle [open $result w]
 puts $handle "{\"parasitics\": \"$parasitics\", \"drivers\": $drivers, \"drivers_without_parasitics\": $bare_drivers,"
 puts $handle " \"netlist\": \"$netlist\", \"activity\": \"$activity\","
 puts $handle " \"annotation\": \"[string map {\n \\n} [string trim $annotation]]\","
+puts $handle [format " \"hold_buffers\": {\"count\": %d, \"internal\": %e, \"switching\": %e, \"leakage\": %e, \"total\": %e}," \
+    $hold_count $hold_internal $hold_switching $hold_leakage $hold_total]
 puts $handle " \"power\": $groups}"
 close $handle
 report_power

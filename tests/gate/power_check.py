@@ -145,8 +145,15 @@ def read_power(path, failures):
         parasitics = f"from SPEF on {covered:.1f}% of drivers"
     elif parasitics == "none":
         parasitics = "none (pin capacitance only)"
+    try:
+        hold_mw = data["hold_buffers"]["total"] * 1e3
+        split = {"tree": groups["Clock"]["total"] * 1e3, "registers": groups["Sequential"]["total"] * 1e3,
+                 "logic": groups["Combinational"]["total"] * 1e3 - hold_mw, "hold buffers": hold_mw}
+    except (KeyError, TypeError) as error:
+        failures.fail(f"{path}: cannot read the hold buffers' power ({error})")
+        return None
     return {"cells_mw": cells * 1e3, "macro_mw": groups["Macro"]["total"] * 1e3, "annotated_pct": share,
-            "parasitics": parasitics, "kind": data.get("parasitics"), "groups": groups}
+            "parasitics": parasitics, "kind": data.get("parasitics"), "groups": groups, "split": split}
 
 
 def window_run(folder, failures):
@@ -235,6 +242,9 @@ def ratios(options):
     print(f"FIGURE sram_full_load_power_mw {sram_full:.3f} (estimate)")
     print(f"FIGURE sram_idle_power_mw {sram_idle:.3f} (estimate)")
     print(f"FIGURE sram_partial_power_mw {sram_partial:.3f} (estimate)")
+    print(f"{'standard cells, mW':20}" + "".join(f"{role:>10}" for role in ("idle", "full", "partial")))
+    for part in ("tree", "registers", "logic", "hold buffers"):
+        print(f"{part:20}" + "".join(f"{runs[role]['power']['split'][part]:10.3f}" for role in ("idle", "full", "partial")))
     idle_pct = 100.0 * idle / full
     partial_pct = 100.0 * partial / full
     with_sram_pct = 100.0 * (partial + sram_partial) / (full + sram_full)

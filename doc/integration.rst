@@ -482,7 +482,9 @@ that the check fails on three spoiled copies.
    * - ``hazelwood_egq_lvs.v``
      - netlist for LVS, with taps, fill, decap and the supply connections
    * - ``hazelwood_egq_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models of functional mode at each corner
+     - late timing models of functional mode at each corner
+   * - ``hazelwood_egq_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - early timing models, with the earliest output delays
    * - ``hazelwood_egq_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics under each corner's name
    * - ``hazelwood_egq_func.sdc``, ``hazelwood_egq_shift.sdc``
@@ -490,6 +492,18 @@ that the check fails on three spoiled copies.
        propagated through the block's tree
    * - ``README.txt``
      - the view list and the mean clock arrival of each clock at each corner
+
+Each corner's model comes as two files with the same pins, clock tree paths
+and input checks. The late file holds the latest clock-to-output delay of each
+output and the early file the earliest. Read them as the corner's max and min
+library (``read_liberty -max hazelwood_egq_SS.lib``, ``read_liberty -min
+hazelwood_egq_SS_early.lib``), so that hold at your registers behind the block
+sees the earliest change. Time the block with propagated clocks, because the
+arcs count from the clock edge at the port. The output tables are indexed by
+your external load plus the pin's own capacitance, as a reader adds it.
+The hand-off check reads both files back into OpenSTA and holds every
+clock-to-output arc, early and late, and every setup and hold check to flat
+extracted timing of the block within 2 ps (0.2% above 1 ns).
 
 The folder also holds ``check/`` (the flat timing that the models are held
 to), ``logs/`` and ``times.txt``.
@@ -499,9 +513,10 @@ Model limitations
 
 Note these limits of the views before you sign off the chip with them:
 
-- The Liberty models carry the latest output delays only. The earliest output
-  change is not modelled, so hold at your registers behind the block's
-  outputs cannot be checked with them. Use the netlist and SPEF for that.
+- A tool that reads only the late file times hold behind the outputs with the
+  latest delays. Load both files.
+- Flat timing is compared at a 10 fF load only, so the other table loads and
+  the output transitions are not held to it.
 - Setup and hold checks at the inputs are single values, not tables over
   transition.
 - The models carry no derate and no clock uncertainty, which your analysis

@@ -18,11 +18,11 @@ HANDOFF_GDS := $(HANDOFF)/$(HANDOFF_TOP).gds
 HANDOFF_LAYOUT := $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP)_lvs.v
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(HANDOFF_TOP)_$(mode).sdc)
-HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib $(HANDOFF)/$(HANDOFF_TOP)_$(corner)_early.lib)
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB)
 HANDOFF_REFERENCE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/flat_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/check/sdc_$(mode).txt)
-HANDOFF_CASES := renamed_pin moved_pin skewed_arc
+HANDOFF_CASES := renamed_pin moved_pin skewed_arc no_early_arcs
 
 # Run a step with its output logged, and record how long it took
 handoff_step = @mkdir -p $(HANDOFF_LOGS); start=$$(date +%s); \
@@ -53,9 +53,13 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF)/work/extracted.spef
 $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HANDOFF_SETUP) $(HANDOFF_SPEF) | $(FLOW_MACRO_LIBS)
 	$(call handoff_step,sdc_$*,HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
 
-# Each corner's model comes from a session that loads that corner alone
-$(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF)/$(HANDOFF_TOP)_func.sdc $(HANDOFF)/$(HANDOFF_TOP)_%.spef flow/handoff_model.tcl flow/handoff_lib.py flow/handoff_spef.py $(HANDOFF_SETUP) | $(FLOW_MACRO_LIBS)
-	$(call handoff_step,model_$*,HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
+# Each corner's late and early model come from a session that loads that corner alone. The rules are written out
+# for each corner, since a pattern on hazelwood_egq_%.lib would also take the early model for a corner of its own.
+define handoff_model_rule
+$(HANDOFF)/$(HANDOFF_TOP)_$(1).lib $(HANDOFF)/$(HANDOFF_TOP)_$(1)_early.lib &: $(HANDOFF)/$(HANDOFF_TOP)_func.sdc $(HANDOFF)/$(HANDOFF_TOP)_$(1).spef flow/handoff_model.tcl flow/handoff_lib.py flow/handoff_spef.py $(HANDOFF_SETUP) | $(FLOW_MACRO_LIBS)
+	$$(call handoff_step,model_$(1),HANDOFF_CORNER=$(1) $$(HANDOFF_OPENROAD) flow/handoff_model.tcl)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
 
 $(HANDOFF)/README.txt: $(HANDOFF_VIEWS) flow/handoff_readme.py
 	python3 flow/handoff_readme.py $(HANDOFF)
@@ -71,7 +75,7 @@ $(HANDOFF)/check/sdc_%.txt: $(HANDOFF)/$(HANDOFF_TOP)_%.sdc $(HANDOFF)/$(HANDOFF
 handoff_check: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE) flow/handoff_check.py
 	$(call handoff_step,check,python3 flow/handoff_check.py --views $(HANDOFF) --reference $(HANDOFF)/check)
 
-# Spoil a copy of the views three ways; the check must fail on each
+# Spoil a copy of the views four ways; the check must fail on each
 handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE) flow/handoff_check.py
 	status=0; \
 	for name in $(HANDOFF_CASES); do \

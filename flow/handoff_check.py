@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
 """Hand-off view check"""
 import argparse
-import bisect
 import hashlib
 import os
 import re
 import subprocess
 import sys
 import tempfile
+from collections import Counter
 
 TOP = "hazelwood_egq"
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
-# A model arc passes if it lies within 2 ps of the flat timing, or within 0.2% of it for arcs over 1 ns
+# A model arc passes if it lies within 2 ps of the flat timing, or within 0.2% of it for arcs over 1 ns. Reading
+# an output table between two of its loads costs up to 0.25 ps, and the earliest output change lies at least 4 ps
+# before the latest at every corner, so late arcs in place of early ones fail on every output.
 TOLERANCE_PS = 2.0
 TOLERANCE_FRACTION = 0.002
 
@@ -24,6 +26,8 @@ GDS_EMPTY_ALLOWED = re.compile(r"^fakeregfile_")
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
               "set_disable_timing", "set_clock_groups")
 SHOWN = 8
+SIDES = {"max": "late", "min": "early"}
+OUTPUT_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 
 
 class Report:
@@ -300,17 +304,8 @@ def numbers(values):
     return found
 
 
-def interpolate(index, values, point):
-    if len(index) != len(values) or len(index) < 2:
-        raise ParseError(f"table of {len(values)} values on an index of {len(index)}")
-    position = min(max(bisect.bisect_left(index, point), 1), len(index) - 1)
-    x0, x1 = index[position - 1], index[position]
-    y0, y1 = values[position - 1], values[position]
-    return y0 + (y1 - y0) * (point - x0) / (x1 - x0)
-
-
 def liberty_view(path):
-    """Pins, pg_pins, arcs and the stated arrivals of the model."""
+    """Pins, buses, pg_pins and the stated arrivals of the model, with its library group."""
     library, text = parse_liberty(path)
     cells = library.children("cell")
     if len(cells) != 1 or cells[0].args != [TOP]:
@@ -319,7 +314,13 @@ def liberty_view(path):
     pins = {}
     for group in cell.children("pin"):
         pins[group.args[0]] = group
+    types = {group.args[0]: group for group in library.children("type")}
+    buses = {}
     for bus in cell.children("bus"):
+        kind = types.get(bus.attribute("bus_type"))
+        if kind is None or kind.attribute("bit_from") is None or kind.attribute("bit_to") is None:
+            raise ParseError(f"{path}: bus {bus.args[0]} has no type with bit_from and bit_to")
+        buses[bus.args[0]] = (int(kind.attribute("bit_from")), int(kind.attribute("bit_to")), bus.attribute("direction"))
         for group in bus.children("pin"):
             pins[group.args[0]] = group
     unknown = [group.kind for group in cell.groups if group.kind not in ("pin", "bus", "pg_pin")]
@@ -327,16 +328,16 @@ def liberty_view(path):
         raise ParseError(f"{path}: cell groups not handled: {sorted(set(unknown))}")
     pg_pins = {group.args[0]: group.attribute("pg_type") for group in cell.children("pg_pin")}
     arrivals = {}
-    header = text.split("library (", 1)[0]
+    header = re.split(r"^library \(", text, maxsplit=1, flags=re.M)[0]
     for clock, value in re.findall(r"^\s*\*\s+(\w+)\s+([0-9.]+) ps after the port", header, re.M):
         arrivals[clock] = float(value)
-    return {"pins": pins, "pg_pins": pg_pins, "arrivals": arrivals,
-            "area": float(cell.attribute("area") or 0)}
+    scalars = {group.args[0]: group.attribute("direction") for group in cell.children("pin")}
+    return {"library": library, "pins": pins, "scalars": scalars, "buses": buses, "pg_pins": pg_pins,
+            "arrivals": arrivals, "area": float(cell.attribute("area") or 0)}
 
 
-def liberty_arcs(view, clock_of_port, load, path):
-    """{key: value} of setup, hold and output arcs, and the clock insertion delays."""
-    arcs = {}
+def liberty_insertion(view, clock_of_port, path):
+    """The clock insertion delays of the model; an arc that the check does not compare fails."""
     insertion = {}
     for name, pin in view["pins"].items():
         for timing in pin.children("timing"):
@@ -351,32 +352,57 @@ def liberty_arcs(view, clock_of_port, load, path):
                 continue
             if related not in clock_of_port:
                 raise ParseError(f"{path}: {name} has a {kind} arc from {related}, which is no clock port")
-            clock = clock_of_port[related]
-            match = re.fullmatch(r"(setup|hold)_(rising|falling)", kind or "")
-            if match:
-                clock_key = clock if match[2] == "rising" else f"fall_{clock}"
+            if re.fullmatch(r"(setup|hold)_(rising|falling)", kind or ""):
                 for table in timing.groups:
                     if table.kind not in ("rise_constraint", "fall_constraint"):
                         raise ParseError(f"{path}: {name} {kind} has a {table.kind} table")
-                    if table.args != ["scalar"]:
-                        raise ParseError(f"{path}: {name} {kind} {table.kind} is not scalar")
-                    arcs[(match[1], name, clock_key, table.kind[:4])] = numbers(table.attribute("values"))[0]
                 continue
             if kind in ("rising_edge", "falling_edge"):
-                clock_key = clock if kind == "rising_edge" else f"fall_{clock}"
                 for table in timing.groups:
-                    if table.kind in ("rise_transition", "fall_transition"):
-                        continue
-                    if table.kind not in ("cell_rise", "cell_fall"):
+                    if table.kind not in OUTPUT_TABLES:
                         raise ParseError(f"{path}: {name} {kind} has a {table.kind} table")
-                    index = numbers(table.attribute("index_1"))
-                    if table.attribute("index_2") is not None:
-                        raise ParseError(f"{path}: {name} {kind} {table.kind} has a second index")
-                    value = interpolate(index, numbers(table.attribute("values")), load)
-                    arcs[("output", name, clock_key, table.kind[5:])] = value
                 continue
             raise ParseError(f"{path}: {name} has an arc of type {kind}, which the check does not compare")
-    return arcs, insertion
+    return insertion
+
+
+def group_label(group):
+    if group.kind == "library":
+        return "library"
+    if group.kind == "timing":
+        return f"timing({group.attribute('timing_type')} from {group.attribute('related_pin')})"
+    return f"{group.kind}({','.join(group.args)})"
+
+
+def pair_differences(late, early, where="", output_arc=False):
+    """Where the early model differs from the late one, other than in the values of its output tables."""
+    here = f"{where} {group_label(late)}".strip() if late.kind != "library" else "library"
+    if late.kind != early.kind or (late.args != early.args and late.kind != "library"):
+        return [f"{here} against {group_label(early)}"]
+    skipped = {"comment"} if late.kind == "library" else set()
+    if output_arc and late.kind in OUTPUT_TABLES:
+        skipped.add("values")
+    found = []
+    late_attributes = [item for item in late.attributes if item[0] not in skipped]
+    early_attributes = [item for item in early.attributes if item[0] not in skipped]
+    if late_attributes != early_attributes:
+        names = sorted({item[0] for item in late_attributes if item not in early_attributes}
+                       | {item[0] for item in early_attributes if item not in late_attributes})
+        found.append(f"{here}: {', '.join(names)}")
+    late_labels = [group_label(group) for group in late.groups]
+    early_labels = [group_label(group) for group in early.groups]
+    if late_labels != early_labels:
+        lacking = Counter(late_labels) - Counter(early_labels)
+        added = Counter(early_labels) - Counter(late_labels)
+        found += [f"{here} lacks {label}" for label in lacking.elements()]
+        found += [f"{here} adds {label}" for label in added.elements()]
+        if not (lacking or added):
+            found.append(f"{here}: groups in another order")
+        return found
+    edge = late.kind == "timing" and late.attribute("timing_type") in ("rising_edge", "falling_edge")
+    for late_group, early_group in zip(late.groups, early.groups):
+        found += pair_differences(late_group, early_group, "" if late.kind == "library" else here, edge)
+    return found
 
 
 # Verilog
@@ -490,7 +516,7 @@ def parse_spef(path):
 # Reference files from the flat sessions
 
 def parse_flat(path):
-    flat = {"clocks": {}, "arrivals": {}, "arcs": {}, "earliest": {}, "through": set(), "pins": {}, "load": None, "ended": False}
+    flat = {"clocks": {}, "arrivals": {}, "arcs": {}, "through": set(), "pins": {}, "load": None, "ended": False}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -507,10 +533,9 @@ def parse_flat(path):
                 flat["clocks"][fields[1]] = (fields[2], float(fields[3]))
             elif kind == "mean_arrival" and len(fields) == 3:
                 flat["arrivals"][fields[1]] = float(fields[2])
-            elif kind == "output" and len(fields) == 6:
+            elif kind == "output" and len(fields) == 6 and fields[4] in SIDES:
                 _, port, clock, rf, side, value = fields
-                target = flat["arcs"] if side == "max" else flat["earliest"]
-                target[("output", port, clock, rf)] = float(value)
+                flat["arcs"][("output", port, clock, rf, SIDES[side])] = float(value)
             elif kind in ("setup", "hold") and len(fields) == 5:
                 flat["arcs"][(kind, fields[1], fields[2], fields[3])] = float(fields[4])
             elif kind == "through" and len(fields) == 5:
@@ -611,51 +636,207 @@ def check_pins(report, views, reference):
         report.ok(section, f"{len(expected)} signal pins of the database agree in name and direction with: {', '.join(agreed)}")
 
 
-def check_timing(report, corner, model, flat, path):
+READBACK_TCL = """\
+read_liberty -max {late}
+read_liberty -min {early}
+read_verilog {wrapper}
+link_design {top}
+report_units
+{clocks}
+set_propagated_clock [all_clocks]
+set_clock_groups -asynchronous {groups}
+set_load {load} [all_outputs]
+set clocks [lmap clock [all_clocks] {{get_name $clock}}]
+set clock_ports [lmap clock [all_clocks] {{get_full_name [get_property $clock sources]}}]
+set data_inputs [lmap port [all_inputs] {{expr {{[get_full_name $port] in $clock_ports ? [continue] : $port}}}}]
+
+proc port_paths {{port field}} {{
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    set found {{}}
+    foreach rf {{rise fall}} {{
+        foreach side {{max min}} {{
+            set paths [$vertex path_iterator $rf $side]
+            while {{[$paths has_next]}} {{
+                set path [$paths next]
+                if {{![regexp {{^\\d+ \\S+ [v^](?:max|min) (\\S+) ([v^]) }} [$path tag] -> clock edge]}} continue
+                if {{$clock ni $::clocks}} continue
+                if {{$edge eq "v"}} {{
+                    set clock fall_$clock
+                }}
+                set value [$path $field]
+                # Skip the unconstrained paths, whose slack is infinite
+                if {{abs($value) > 1e-3}} continue
+                set value [sta::time_sta_ui $value]
+                set key [list $clock $rf $side]
+                if {{![dict exists $found $key]}} {{
+                    dict set found $key $value
+                }} elseif {{$field eq "arrival" && $side eq "max"}} {{
+                    dict set found $key [expr {{max($value, [dict get $found $key])}}]
+                }} else {{
+                    dict set found $key [expr {{min($value, [dict get $found $key])}}]
+                }}
+            }}
+            $paths finish
+        }}
+    }}
+    return $found
+}}
+
+foreach clock $clocks {{
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}}
+sta::find_requireds
+foreach port [all_outputs] {{
+    dict for {{key value}} [port_paths $port arrival] {{
+        lassign $key clock rf side
+        puts [format "output %s %s %s %s %.3f" [get_full_name $port] $clock $rf $side $value]
+    }}
+}}
+foreach clock $clocks {{
+    unset_output_delay -clock $clock [all_outputs]
+    set_input_delay 0 -clock $clock -add_delay $data_inputs
+}}
+sta::find_requireds
+foreach port $data_inputs {{
+    dict for {{key slack}} [port_paths $port slack] {{
+        lassign $key clock rf side
+        if {{$side eq "max"}} {{
+            set period [get_property [get_clocks [string map {{fall_ {{}}}} $clock]] period]
+            puts [format "setup %s %s %s %.3f" [get_full_name $port] $clock $rf [expr {{$period - $slack}}]]
+        }} else {{
+            puts [format "hold %s %s %s %.3f" [get_full_name $port] $clock $rf [expr {{-$slack}}]]
+        }}
+    }}
+}}
+puts end
+"""
+
+
+def wrapper_verilog(view, name):
+    """A module that holds one instance of the model, with a port of the same name for each of its pins."""
+    ports = []
+    declarations = []
+    for bus, (high, low, direction) in sorted(view["buses"].items()):
+        ports.append(bus)
+        declarations.append(f"  {direction} [{high}:{low}] {bus};")
+    for pin, direction in sorted(view["scalars"].items()):
+        ports.append(pin)
+        declarations.append(f"  {direction} {pin};")
+    connections = ",\n    ".join(f".{port}({port})" for port in ports)
+    return (f"module {name} ({', '.join(ports)});\n" + "\n".join(declarations) + "\n"
+            f"  {TOP} block (\n    {connections});\nendmodule\n")
+
+
+def model_readback(late_path, late_view, early_path, flat):
+    """The arcs and problems of timing the ports through the model pair in a fresh OpenSTA session, as the flat
+    session timed them. The late file is read as the max library and the early one as the min library."""
+    problems = []
+    top = f"{TOP}_model"
+    with tempfile.TemporaryDirectory() as folder:
+        wrapper = os.path.join(folder, f"{top}.v")
+        with open(wrapper, "w") as handle:
+            handle.write(wrapper_verilog(late_view, top))
+        clocks = "\n".join(f"create_clock -name {clock} -period {period:g} [get_ports {port}]"
+                           for clock, (port, period) in flat["clocks"].items())
+        groups = " ".join(f"-group {clock}" for clock in flat["clocks"])
+        script = os.path.join(folder, "readback.tcl")
+        with open(script, "w") as handle:
+            handle.write(READBACK_TCL.format(late=os.path.abspath(late_path), early=os.path.abspath(early_path),
+                                             wrapper=wrapper, top=top, clocks=clocks, groups=groups, load=flat["load"]))
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True,
+                                    timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return {}, [f"OpenSTA did not run: {error}"]
+    if result.returncode:
+        problems.append(f"OpenSTA exit {result.returncode}: {(result.stdout + result.stderr)[-300:]}")
+    arcs = {}
+    units = {}
+    ended = False
+    for line in (result.stdout + result.stderr).splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if re.search(r"warning|error", line, re.I):
+            problems.append(line.strip())
+        elif fields[0] == "output" and len(fields) == 6 and fields[4] in SIDES:
+            arcs[("output", fields[1], fields[2], fields[3], SIDES[fields[4]])] = float(fields[5])
+        elif fields[0] in ("setup", "hold") and len(fields) == 5:
+            arcs[tuple(fields[:4])] = float(fields[4])
+        elif len(fields) == 2 and re.fullmatch(r"1\w+", fields[1]):
+            units[fields[0]] = fields[1]
+        elif fields == ["end"]:
+            ended = True
+        else:
+            problems.append(f"unparsed line: {line.strip()}")
+    if units.get("time") != "1ps":
+        problems.append(f"the session's time unit is {units.get('time')}, not 1ps")
+    if not ended:
+        problems.append("the session ended early")
+    return arcs, problems
+
+
+def kind_of(key):
+    return f"{key[4]} output" if key[0] == "output" else key[0]
+
+
+def check_timing(report, corner, late, early, flat, late_path, early_path):
     section = f"timing {corner}"
     clock_of_port = {port: clock for clock, (port, period) in flat["clocks"].items()}
     try:
-        arcs, insertion = liberty_arcs(model, clock_of_port, flat["load"], path)
+        insertion = liberty_insertion(late, clock_of_port, late_path)
     except ParseError as error:
         report.fail(section, str(error))
         return
+
+    # Hold the early file to the late one, apart from its output tables
+    differences = pair_differences(late["library"], early["library"])
+    report.fail_list(f"liberty {corner}", "early model differs from the late model beyond its output tables", differences)
+
+    # Read both files back into OpenSTA, the late as max and the early as min library
+    print(f"handoff_check: reading the {corner} models back into OpenSTA", flush=True)
+    arcs, problems = model_readback(late_path, late, early_path, flat)
+    report.fail_list(section, "reading the models back", problems)
     expected = flat["arcs"]
     report.fail_list(section, "path from an input straight to an output, which the model carries no arc for", flat["through"])
     missing = set(expected) - set(arcs)
     extra = set(arcs) - set(expected)
     report.fail_list(section, "flat path with no model arc", {" ".join(key) for key in missing})
     report.fail_list(section, "model arc with no flat path", {" ".join(key) for key in extra})
+    kinds = ("setup", "hold", "late output", "early output")
     worst = {}
     off = set()
     for key in set(expected) & set(arcs):
         difference = arcs[key] - expected[key]
-        kind = key[0]
+        kind = kind_of(key)
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key)
         if abs(difference) > tolerance(expected[key]):
             off.add(f"{' '.join(key)}: model {arcs[key]:.2f} ps, flat {expected[key]:.2f} ps")
     report.fail_list(section, "arc off the flat timing", off)
-    counts = {kind: sum(1 for key in set(expected) & set(arcs) if key[0] == kind) for kind in ("setup", "hold", "output")}
-    for kind in ("setup", "hold", "output"):
+    counts = {kind: sum(1 for key in set(expected) & set(arcs) if kind_of(key) == kind) for kind in kinds}
+    for kind in kinds:
         if not counts[kind]:
             report.fail(section, f"no {kind} arc compared")
-    summary = ", ".join(f"{counts[kind]} {kind}" for kind in ("setup", "hold", "output"))
-    largest = "; ".join(f"{kind} {worst[kind][0]:+.3f} ps at {worst[kind][1][1]}" for kind in sorted(worst))
-    if not (missing or extra or off or flat["through"]):
-        report.ok(section, f"{summary} arcs agree with flat timing at {flat['load']:g} fF; largest differences: {largest}")
+    summary = ", ".join(f"{counts[kind]} {kind}" for kind in kinds)
+    largest = "; ".join(f"{kind} {worst[kind][0]:+.3f} ps at {worst[kind][1][1]}" for kind in kinds if kind in worst)
+    if not (missing or extra or off or problems or flat["through"]):
+        report.ok(section, f"{summary} arcs read back from the models agree with flat timing at {flat['load']:g} fF; "
+                  f"largest differences: {largest}")
     else:
         report.note(section, f"{summary} arcs compared; largest differences: {largest}")
 
-    # The earliest output change is not in the model
-    spreads = [(arcs_max - flat["earliest"][key], key[1]) for key, arcs_max in expected.items()
-               if key[0] == "output" and key in flat["earliest"]]
+    # Note how far the earliest output change lies before the latest
+    spreads = [(value - expected[key[:4] + ("early",)], key[1]) for key, value in expected.items()
+               if kind_of(key) == "late output" and key[:4] + ("early",) in expected]
     if spreads:
         spread, port = max(spreads)
-        report.note(section, f"outputs change up to {spread:.1f} ps before their modelled (latest) delay ({port})")
+        report.note(section, f"outputs change up to {spread:.1f} ps before their latest delay ({port}), "
+                    "which the early model carries")
 
     # The stated reference arrival must be the flat mean arrival, and lie within the model's insertion delays
     for clock, mean in flat["arrivals"].items():
-        stated = model["arrivals"].get(clock)
+        stated = late["arrivals"].get(clock)
         port = flat["clocks"][clock][0]
         if stated is None:
             report.fail(section, f"the model's header states no mean arrival of {clock}")
@@ -865,7 +1046,8 @@ def main():
     options = parser.parse_args()
     report = Report()
     print(f"handoff_check: views in {options.views}, reference in {options.reference}")
-    print(f"handoff_check: arcs must lie within {TOLERANCE_PS:g} ps or {100 * TOLERANCE_FRACTION:g}% of flat timing, whichever is larger")
+    print(f"handoff_check: arcs read back from the models must lie within {TOLERANCE_PS:g} ps or {100 * TOLERANCE_FRACTION:g}% "
+          "of flat timing, whichever is larger")
 
     def view(name):
         return os.path.join(options.views, name)
@@ -873,6 +1055,7 @@ def main():
     files = {"gds": view(f"{TOP}.gds"), "lef": view(f"{TOP}.lef"), "netlist": view(f"{TOP}.v"), "lvs": view(f"{TOP}_lvs.v")}
     files.update({f"spef {corner}": view(f"{TOP}_{corner}.spef") for corner in CORNERS})
     files.update({f"liberty {corner}": view(f"{TOP}_{corner}.lib") for corner in CORNERS})
+    files.update({f"liberty {corner} early": view(f"{TOP}_{corner}_early.lib") for corner in CORNERS})
     files.update({f"sdc {mode}": view(f"{TOP}_{mode}.sdc") for mode in MODES})
     files.update({f"flat {corner}": os.path.join(options.reference, f"flat_{corner}.txt") for corner in CORNERS})
     files.update({f"sdc read {mode}": os.path.join(options.reference, f"sdc_{mode}.txt") for mode in MODES})
@@ -906,9 +1089,10 @@ def main():
         flat = load(f"flat {corner}", parse_flat)
         if flat:
             flats[corner] = flat
-        model = load(f"liberty {corner}", liberty_view)
-        if model:
-            views["liberty"][corner] = model
+        for label in (corner, f"{corner} early"):
+            model = load(f"liberty {label}", liberty_view)
+            if model:
+                views["liberty"][label] = model
         spef = load(f"spef {corner}", parse_spef)
         if spef:
             views["spef"][corner] = spef
@@ -944,15 +1128,17 @@ def main():
                   + ("SS, TT and FF are one extraction, since ASAP7 has a single RC rule set" if len(digests) == 1
                      else f"{len(digests)} different extractions across SS, TT and FF"))
 
-    # Models: readable by OpenSTA, and each corner's arcs against its flat timing
-    models = [present[f"liberty {corner}"] for corner in CORNERS if f"liberty {corner}" in present]
+    # Models: readable by OpenSTA, and each corner's pair read back and timed against its flat timing
+    models = [present[label] for label in files if label.startswith("liberty ") and label in present]
     if models:
         check_liberty_reads(report, models)
+    liberty = views.get("liberty", {})
     for corner in CORNERS:
-        if corner in views.get("liberty", {}) and corner in flats:
-            check_timing(report, corner, views["liberty"][corner], flats[corner], present[f"liberty {corner}"])
+        if corner in liberty and f"{corner} early" in liberty and corner in flats:
+            check_timing(report, corner, liberty[corner], liberty[f"{corner} early"], flats[corner],
+                         present[f"liberty {corner}"], present[f"liberty {corner} early"])
         else:
-            report.fail(f"timing {corner}", "no model or no flat timing to compare")
+            report.fail(f"timing {corner}", "no late or early model, or no flat timing to compare")
 
     for mode in MODES:
         if f"sdc {mode}" in present and f"source sdc {mode}" in present:

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Timing model finish"""
+import os
 import re
 import sys
 
 TABLES = {"cell_rise": ("rise", "delay"), "cell_fall": ("fall", "delay"),
           "rise_transition": ("rise", "slew"), "fall_transition": ("fall", "slew")}
+SIDES = ("max", "min")
 
 
 def read_facts(path):
@@ -22,9 +24,9 @@ def read_facts(path):
                 facts["die"] = (float(fields[1]), float(fields[2]))
             elif fields[0] == "arrival" and len(fields) == 5:
                 facts["arrivals"].append((fields[1], float(fields[2]), fields[3], float(fields[4])))
-            elif fields[0] == "output" and len(fields) == 7:
-                _, port, clock, rf, load, delay, slew = fields
-                entry = facts["outputs"].setdefault((port, clock), {})
+            elif fields[0] == "output" and len(fields) == 8 and fields[4] in SIDES:
+                _, port, clock, rf, side, load, delay, slew = fields
+                entry = facts["outputs"].setdefault((port, clock, side), {})
                 entry.setdefault((rf, "delay"), {})[float(load)] = float(delay)
                 entry.setdefault((rf, "slew"), {})[float(load)] = float(slew)
             elif fields[0] == "end" and len(fields) == 1:
@@ -40,28 +42,31 @@ def numbers(text):
     return [float(item) for item in text.replace(",", " ").split()]
 
 
-def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: handoff_lib.py RAW_LIB FACTS OUT_LIB")
-    raw, facts_path, target = sys.argv[1:]
-    facts = read_facts(facts_path)
-    corner = facts["corner"]
-    with open(raw) as handle:
-        lines = handle.read().split("\n")
+def timed_tables(lines, facts, side):
+    """The raw model's lines with each output table replaced by the timed outputs of one side.
 
-    # Replace the output tables by the timed outputs, one table line at a time
+    The outputs are timed at external loads, and a reader adds the pin's own capacitance to the load that it
+    looks up (total_output_net_capacitance). Each table is therefore indexed by the timed load plus that
+    capacitance."""
+    lines = list(lines)
     pin = None
+    capacitance = None
     related = None
     kind = None
     table = None
     index = None
+    index_line = None
     used = set()
     replaced = 0
     loads = set()
     for number, line in enumerate(lines):
         match = re.match(r'\s*pin\("([^"]+)"\) \{', line)
         if match:
-            pin, related, kind, table = match[1], None, None, None
+            pin, capacitance, related, kind, table = match[1], None, None, None, None
+            continue
+        match = re.match(r"\s*capacitance : ([0-9.]+);", line)
+        if match and pin is not None and kind is None:
+            capacitance = float(match[1])
             continue
         match = re.match(r'\s*related_pin : "([^"]+)";', line)
         if match:
@@ -81,26 +86,54 @@ def main():
         match = re.match(r'(\s*)index_1\("([^"]+)"\);', line)
         if match:
             index = numbers(match[2])
+            index_line = number
             continue
         match = re.match(r'(\s*)values\("([^"]+)"\);', line)
         if match:
             if related not in facts["clocks"]:
                 sys.exit(f"handoff_lib: {pin} has an arc from {related}, which is no clock port")
             clock = facts["clocks"][related]
-            key = (pin, clock if kind == "rising_edge" else f"fall_{clock}")
+            key = (pin, clock if kind == "rising_edge" else f"fall_{clock}", side)
             rf, quantity = TABLES[table]
             timed = facts["outputs"].get(key, {}).get((rf, quantity))
             if not timed or index is None or any(load not in timed for load in index):
-                sys.exit(f"handoff_lib: {pin} {kind} {table} from {related} was not timed at the loads {index}")
+                sys.exit(f"handoff_lib: {pin} {kind} {table} from {related} was not timed ({side}) at the loads {index}")
+            if capacitance is None:
+                sys.exit(f"handoff_lib: output {pin} has no capacitance")
+            lines[index_line] = f'{match[1]}index_1("{",".join(f"{load + capacitance:.5f}" for load in index)}");'
             lines[number] = f'{match[1]}values("{",".join(f"{timed[load]:.5f}" for load in index)}");'
             used.add(key)
             loads.update(index)
             replaced += 1
             table = None
-    unused = set(facts["outputs"]) - used
+    unused = {key for key in facts["outputs"] if key[2] == side} - used
     if unused:
         sys.exit(f"handoff_lib: timed outputs with no arc in the model: {sorted(unused)[:5]}")
-    text = "\n".join(lines)
+    return "\n".join(lines), replaced, loads
+
+
+def check_order(facts):
+    """Stop on an output whose earliest delay exceeds its latest at some load.
+
+    The transitions are not held to an order, since the earliest path's slew can exceed the latest's by a little."""
+    for (port, clock, side), entry in facts["outputs"].items():
+        if side != "min":
+            continue
+        latest = facts["outputs"].get((port, clock, "max"))
+        if latest is None:
+            sys.exit(f"handoff_lib: {port} from {clock} has an earliest delay and no latest")
+        for key, values in entry.items():
+            if key[1] != "delay":
+                continue
+            for load, value in values.items():
+                bound = latest.get(key, {}).get(load)
+                if bound is None or value > bound + 1e-3:
+                    sys.exit(f"handoff_lib: {port} from {clock}, {' '.join(key)} at {load} fF: earliest {value}, latest {bound}")
+
+
+def finish(text, facts, raw, side, names):
+    """The model text with pg_pins, the die's area, the library's name and the header."""
+    corner = facts["corner"]
 
     # Give the supplies pg_pin groups and the library a voltage map
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)\s*;", text)
@@ -114,25 +147,39 @@ def main():
             sys.exit(f"handoff_lib: {raw} has {count} plain {net} pins, expected one")
     text = text.replace(voltage[0], f"{voltage[0]}\n  voltage_map (VDD, {voltage[1]});\n  voltage_map (VSS, 0.0);", 1)
 
-    # Give the cell the die's area
+    # Give the cell the die's area, and the early model a library name of its own
     width, height = facts["die"]
     text, count = re.subn(r'(cell \("[^"]+"\) \{\s*area\s*:)\s*[0-9.]+', rf"\g<1> {width * height:.3f}", text)
     if count != 1:
         sys.exit(f"handoff_lib: {raw} has {count} cell areas, expected one")
-    text = re.sub(r'comment\s*:\s*"[^"]*";', f'comment : "Hazelwood-EGQ, {corner} corner, functional mode; arcs count from the clock edges at the ports";', text, count=1)
+    library = os.path.splitext(os.path.basename(names[side]))[0]
+    text, count = re.subn(r"^library \(\w+\)", f"library ({library})", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"handoff_lib: {raw} has no library group")
+    label = "late" if side == "max" else "early"
+    text = re.sub(r'comment\s*:\s*"[^"]*";', f'comment : "Hazelwood-EGQ, {corner} corner, functional mode, {label} arcs; '
+                  'arcs count from the clock edges at the ports";', text, count=1)
 
+    late, early = (os.path.basename(names[key]) for key in SIDES)
     header = [
         "/*",
-        f" * Hazelwood-EGQ timing model, {corner} corner, functional mode",
+        f" * Hazelwood-EGQ timing model, {corner} corner, functional mode, {label} arcs",
         f" * Generated by flow/handoff_model.tcl and flow/handoff_lib.py from the final database, its {corner} extraction",
         " * and the hand-off SDC of functional mode; do not edit.",
         " *",
         " * Every arc counts from the clock's edge at its port, with an ideal transition at each input, no driving cell,",
         " * and neither derate nor clock uncertainty, which the integrating analysis applies. scan_en and test_mode are",
         " * held at 0 in this mode and have no arcs.",
-        " * Output tables hold the latest delay and the transition at the pin, timed on the extracted block at each load",
-        " * of the index, since OpenSTA's model leaves out the wire from the output's driver to its pin. The earliest",
-        " * output change is not modelled.",
+        f" * {late} and {early} form one model, with the same pins, clock tree paths and",
+        f" * setup and hold constraints. This file holds the {'latest' if side == 'max' else 'earliest'} delay of each output, "
+        "with the transition at the pin that",
+        " * comes with it. Read the late file as the corner's max library and the early file as its min library",
+        " * (OpenSTA: read_liberty -max, read_liberty -min), so that hold behind the outputs sees the earliest change.",
+        " * Time the block with propagated clocks, since OpenSTA takes the clock tree paths out of every arc when the",
+        " * clocks are ideal.",
+        " * The output tables are timed on the extracted block at each external load, since OpenSTA's model leaves out",
+        " * the wire from the output's driver to its pin. Their index is that load plus the pin's capacitance, which",
+        " * a reader adds to the external load.",
         " * The SDC's port budgets count from the mean clock arrival at the registers, which in this model's terms lies",
     ]
     for clock, mean, reference, at_pin in facts["arrivals"]:
@@ -142,9 +189,25 @@ def main():
         f" * The area is the die's, {width:.3f} um by {height:.3f} um.",
         " */",
     ]
-    with open(target, "w") as handle:
-        handle.write("\n".join(header) + "\n" + text)
-    print(f"handoff_lib: {target}: {replaced} output tables timed at {len(loads)} loads, supplies as pg_pins")
+    return "\n".join(header) + "\n" + text
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: handoff_lib.py RAW_LIB FACTS LATE_LIB EARLY_LIB")
+    raw, facts_path = sys.argv[1:3]
+    names = dict(zip(SIDES, sys.argv[3:]))
+    facts = read_facts(facts_path)
+    check_order(facts)
+    with open(raw) as handle:
+        lines = handle.read().split("\n")
+
+    for side in SIDES:
+        text, replaced, loads = timed_tables(lines, facts, side)
+        with open(names[side], "w") as handle:
+            handle.write(finish(text, facts, raw, side, names))
+        print(f"handoff_lib: {names[side]}: {replaced} output tables of the {'latest' if side == 'max' else 'earliest'} "
+              f"delay timed at {len(loads)} loads, supplies as pg_pins")
 
 
 if __name__ == "__main__":

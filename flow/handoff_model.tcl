@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] handoff_setup.tcl]
 set corner $::env(HANDOFF_CORNER)
 set handoff_sdc $handoff/${design_top}_func.sdc
 set raw $handoff/work/model_$corner.lib
-set target $handoff/${design_top}_$corner.lib
+set late $handoff/${design_top}_$corner.lib
+set early $handoff/${design_top}_${corner}_early.lib
 
 read_corners [list $corner]
 read_corner_spefs [list $corner]
@@ -54,8 +55,9 @@ foreach {match clock pattern} $references {
     puts [format "%s: mean arrival %.1f ps, reference %s at %.1f ps" $clock $mean [get_full_name $pin] $at_pin]
 }
 
-# Time each output at every load of the model's tables. The model takes each output's delay from its driver's
-# own table, which leaves out the wire from the driver to the pin (30 ps on link_valid at SS).
+# Time each output at every load of the model's tables, latest and earliest. The model takes each output's delay
+# from its driver's own table, which leaves out the wire from the driver to the pin (30 ps on link_valid at SS),
+# and OpenSTA writes the latest delay only.
 # A load set after timing is timed on the old load's reduced wires, so the output nets' SPEF is read again at each load.
 step "outputs"
 set output_spef $handoff/work/outputs_$corner.spef
@@ -76,24 +78,31 @@ foreach load $loads {
     foreach port [all_outputs] {
         set vertex [lindex [[port_pin $port] vertices] 0]
         foreach rf {rise fall} {
-            set latest {}
-            set paths [$vertex path_iterator $rf max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                set tag [$path tag]
-                # Paths from the inputs' budgets are no arcs of the model
-                if {[regexp {\minput\M} $tag]} continue
-                if {![regexp {^\d+ \S+ [v^]max (\S+) ([v^]) } $tag -> clock edge] || $clock ni $clocks} continue
-                set key [expr {$edge eq "v" ? "fall_$clock" : $clock}]
-                set arrival [sta::time_sta_ui [$path arrival]]
-                if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} {
-                    dict set latest $key $arrival
+            foreach side {max min} {
+                set found {}
+                set pattern [format {^\d+ \S+ [v^]%s (\S+) ([v^]) } $side]
+                set paths [$vertex path_iterator $rf $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    set tag [$path tag]
+                    # Paths from the inputs' budgets are no arcs of the model
+                    if {[regexp {\minput\M} $tag]} continue
+                    if {![regexp $pattern $tag -> clock edge] || $clock ni $clocks} continue
+                    set key [expr {$edge eq "v" ? "fall_$clock" : $clock}]
+                    set arrival [sta::time_sta_ui [$path arrival]]
+                    if {![dict exists $found $key]} {
+                        dict set found $key $arrival
+                    } elseif {$side eq "max"} {
+                        dict set found $key [expr {max($arrival, [dict get $found $key])}]
+                    } else {
+                        dict set found $key [expr {min($arrival, [dict get $found $key])}]
+                    }
                 }
-            }
-            $paths finish
-            set slew [sta::time_sta_ui [$vertex slew $rf max]]
-            dict for {key arrival} $latest {
-                puts $facts [format "output %s %s %s %s %.5f %.5f" [get_full_name $port] $key $rf $load $arrival $slew]
+                $paths finish
+                set slew [sta::time_sta_ui [$vertex slew $rf $side]]
+                dict for {key arrival} $found {
+                    puts $facts [format "output %s %s %s %s %s %.5f %.5f" [get_full_name $port] $key $rf $side $load $arrival $slew]
+                }
             }
         }
     }
@@ -101,7 +110,7 @@ foreach load $loads {
 puts $facts "end"
 close $facts
 
-# Put the timed outputs, the supplies' pg_pins, the die's area and the header into the model
+# Write the late and the early model with the timed outputs, the supplies' pg_pins, the die's area and the header
 step "finish"
-puts [exec python3 [file join [file dirname [info script]] handoff_lib.py] $raw $handoff/work/model_$corner.txt $target]
-puts "Wrote $target"
+puts [exec python3 [file join [file dirname [info script]] handoff_lib.py] $raw $handoff/work/model_$corner.txt $late $early]
+puts "Wrote $late and $early"

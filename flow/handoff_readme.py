@@ -37,7 +37,8 @@ def main():
         views.append((f"{TOP}_{mode}.sdc", f"Constraints of {title} mode: clocks, port budgets, crossing bounds and exceptions with their reasons."))
     arrivals = []
     for corner in CORNERS:
-        views.append((f"{TOP}_{corner}.lib", f"Timing model of functional mode at {corner}."))
+        views.append((f"{TOP}_{corner}.lib", f"Late timing model of functional mode at {corner}: the latest clock-to-output delays and the setup and hold checks."))
+        views.append((f"{TOP}_{corner}_early.lib", f"Early timing model of functional mode at {corner}: the earliest clock-to-output delays. Read it as the min library beside {TOP}_{corner}.lib."))
         with open(os.path.join(folder, f"{TOP}_{corner}.lib")) as handle:
             header = handle.read(4000)
         found = dict(re.findall(r"^\s*\*\s+(\w+)\s+([0-9.]+) ps after the port", header, re.M))

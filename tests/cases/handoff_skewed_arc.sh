@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hand-off views with one setup arc of the SS model 20 ps late
+# Hand-off views with one setup arc of the SS model 20 ps late, in its late and early file alike
 #
 # Usage: tests/cases/handoff_skewed_arc.sh HANDOFF_DIR CASES_DIR
 set -euo pipefail
@@ -11,24 +11,26 @@ report=$run/check.txt
 pin=fc_valid
 skew=20
 
-# Link the good views, and add the skew to the first setup value of the pin in the SS model
+# Link the good views, and add the skew to the first setup value of the pin in both files of the SS model
 rm -rf "$run"
 mkdir -p "$run"
 for file in "$views"/hazelwood_egq*; do
   ln -s "$(realpath "$file")" "$run/"
 done
-rm "$run/hazelwood_egq_SS.lib"
-awk -v pin="$pin" -v skew="$skew" '
-  $0 ~ "^ *pin\\(\"" pin "\"\\) \\{" { inside = 1 }
-  inside && /timing_type : setup_rising;/ { setup = 1 }
-  inside && setup && !done && match($0, /values\("[-0-9.]+"\)/) {
-    value = substr($0, RSTART + 8, RLENGTH - 10)
-    sub(/values\("[-0-9.]+"\)/, sprintf("values(\"%.5f\")", value + skew))
-    done = 1
-  }
-  { print }
-  END { if (!done) exit 1 }
-' "$views/hazelwood_egq_SS.lib" > "$run/hazelwood_egq_SS.lib"
+for model in hazelwood_egq_SS.lib hazelwood_egq_SS_early.lib; do
+  rm "$run/$model"
+  awk -v pin="$pin" -v skew="$skew" '
+    $0 ~ "^ *pin\\(\"" pin "\"\\) \\{" { inside = 1 }
+    inside && /timing_type : setup_rising;/ { setup = 1 }
+    inside && setup && !done && match($0, /values\("[-0-9.]+"\)/) {
+      value = substr($0, RSTART + 8, RLENGTH - 10)
+      sub(/values\("[-0-9.]+"\)/, sprintf("values(\"%.5f\")", value + skew))
+      done = 1
+    }
+    { print }
+    END { if (!done) exit 1 }
+  ' "$views/$model" > "$run/$model"
+done
 
 echo "handoff_skewed_arc: the check must fail on a model arc $skew ps off the flat timing"
 if python3 "$root/flow/handoff_check.py" --views "$run" --reference "$views/check" > "$report"; then

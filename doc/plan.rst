@@ -286,7 +286,10 @@ register bank with an enable.
 Each root opens only for an edge at which one of its registers can change.
 Every enable is an OR of register outputs of the cycle before that edge, or
 of the AND of two of them, so that it crosses the block to its gate within the
-cycle. Between lines of a cut-through TLP the read slot waits with its clock
+cycle. The write side's also takes the configuration handshake's busy term,
+which compares two synchronized bits and tests a two-bit count. Most terms
+come from flops below the root gates, so their paths start a full insertion
+delay late (see the budget table). Between lines of a cut-through TLP the read slot waits with its clock
 stopped. A trunk flop records that the write side marked or stopped a line at
 the last edge, and only then is the waiting slot clocked to look again. The
 scheduler reaches a fixed point two edges after its last allocation, credit

@@ -78,9 +78,12 @@ module egq_config (
   );
 
   // Wait for the synchronizer
-  // After reset the synchronizer reads low for two cycles, whatever the acknowledge is.
+  // After reset the synchronizer reads low for two cycles, whatever the acknowledge is. Its clock stops
+  // with the write side's, so it is also given two cycles after each threshold write before a send.
   always @(posedge clk) begin
     if (!rst_n) begin
+      settle <= 2'd2;
+    end else if (threshold_write) begin
       settle <= 2'd2;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;

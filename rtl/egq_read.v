@@ -183,7 +183,8 @@ module egq_read (
   end
 
   // Note a slot that waits for its line to be written or stopped
-  // Nothing else can let it go, so its clock may stop until a line is marked or stopped.
+  // Nothing else can let it go, so its clock may stop until a line is marked or stopped. The slot is
+  // taken at the edge that sets r_wait, so r_wait implies r_busy.
   reg r_wait;
 
   always @(posedge clk) begin
@@ -471,7 +472,7 @@ module egq_read (
 
   // Tell the clock control what the next edge can change
   assign read_fetch = r_busy & ~r_wait;
-  assign read_parked = r_busy & r_wait;
+  assign read_parked = r_wait;
   assign read_free = ~r_busy;
   assign read_stages = d_valid | a_valid | o_valid | s_valid | refund_valid | err_ecc_corrected | err_ecc_uncorrectable;
   assign read_returns = rel_entry_valid | release_valid | done_valid;

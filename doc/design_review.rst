@@ -8,7 +8,9 @@ none, and the test or run that covers it. R1 to R13 come from the first
 reading, R14 to R19 from the second. R20 to R22 come from a review of the
 later change that keeps a third credit need per queue, made from the
 requirements, the plan and the change alone by working concrete cases
-through the RTL.
+through the RTL. R23 and R24 come from a review of the same kind of the
+change that opens each root clock gate only for an edge at which its
+registers can change.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,47 @@ through the RTL.
        macros), the die fixed at 183.762 x 115.020 um at 53.0%, and the third
        scan in an entry's cost. 40 and 48 entries were not synthesized again.
      - the flow's synthesis report; utilization measured at floorplan
+   * - R23
+     - One TLP is held without credits, so the write side's clock is
+       stopped, and the always-on side is reset. Its acknowledge turns against
+       the request, but the core's synchronizer runs on the write side's clock
+       and keeps the old value. An ``IDLE_THRESHOLD`` write then sends the new
+       value 0.625 ns before the always-on side captures it, where the
+       crossing is bounded at 1.25 ns. The released design had the same fault
+       for an idle port.
+     - low
+     - Every threshold write reloads the two-cycle settle count, so the
+       synchronizer is clocked twice before any send.
+     - ``tests/unit/threshold`` sweep of the write's offset, with and without
+       a held TLP
+   * - R24
+     - The plan said every enable is an OR of register outputs or of a
+       two-input AND. The read side's wake was a three-input AND, and the
+       configuration handshake's term is a compare and a count test. Most
+       terms start at flops below the root gates, and no budget covered
+       those paths.
+     - low
+     - The wake term is ``r_wait`` and the line flag, since ``r_wait``
+       implies ``r_busy``. The plan gives the configuration term as it is and
+       a budget for the enable paths from the units.
+     - ``make root_enables`` (placed slack at SS)
+
+The review of the enable change also worked these cases through the RTL
+without a fault, with the reviewer's own lock-step bench of the design against
+a copy with every root gate open:
+
+- a cut-through TLP whose next line is marked at the edge at which its read
+  slot parks, one cycle earlier or later, its last line, and a TLP stopped
+  early or cut by a new header;
+- back-to-back TLPs on one VC and on two VCs, with the FIFO full and the read
+  slot freeing while the next TLP waits in the FIFO;
+- a credit update that makes a waiting head eligible while the scheduler's
+  gate is closed, consecutive updates, and a poisoned TLP's refund;
+- a sleep request during a partly received TLP;
+- scan shift, where ``scan_en`` still drives every root gate's test enable
+  (argued, not simulated);
+- a core reset with the gates closed.
+
+The scheduler's fixed point two edges after its last event is checked by the
+pipeline model ("Model checking of the ordering rules", section "Pipeline model").
+

@@ -304,15 +304,19 @@ every synchronous reset takes effect behind closed gates (finding R7).
 of flops behind a clock gate and skew within 80 ps over every ``clk`` sink,
 flops and macro clock pins, at every corner.
 
-The tree is built in four steps (``flow/cts.tcl``). Every leaf gate that
+The tree is built in five steps (``flow/cts.tcl``). Every leaf gate that
 serves more than 20 registers is copied, one copy for each group of at most
 20 nearby registers, placed among them, and every gate becomes ``ICGx4``, so a
 leaf gate drives its registers directly. The tree builder then builds a tree
-on each clock net that still has more than 20 loads. Each register file gets a
-clock buffer of its own beside its pins, because one buffer cannot drive
-several 25 fF macro clock pins. Last, the branches are balanced with chains of
-delay buffers, each placed at the highest pin below which no sink is already
-late. Placement times each leaf gate's enable 100 ps, and each root gate's
+of ``BUFx12`` on each clock net that still has more than 20 loads. Each
+register file gets a clock buffer of its own beside its pins, because one
+buffer cannot drive several 25 fF macro clock pins. Each tree and register-file
+buffer is then given the smallest buffer whose output slew at SS stays within
+60 ps on its load, sized from the leaves up, which is about 38 ps at TT
+against the 60 ps limit. Last, the branches are balanced with chains of
+``BUFx2`` delay buffers, each placed at the highest pin below which no sink is
+already late, and at that pin's own position. One such buffer adds about
+35 ps at SS on the built tree, which is the balancing step. Placement times each leaf gate's enable 100 ps, and each root gate's
 350 ps, ahead of its registers, and repairs setup with an 80 ps margin for the
 5% derate on the tree's latency, which ideal clocks leave out.
 ``runs/cts-balance.rst`` gives the figures that led to each step.

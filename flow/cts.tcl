@@ -247,6 +247,86 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Return the buffers of the clock network, one list for each level of nets below the clock ports
+proc clock_buffer_levels {} {
+    set block [ord::get_db_block]
+    set nets [lmap port {clk aon_clk} {[$block findBTerm $port] getNet}]
+    set levels {}
+    while {[llength $nets]} {
+        set buffers {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(BUF|ICG)} $master]} continue
+                set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+                if {[$output getNet] eq "NULL"} continue
+                if {[string match BUF* $master]} {
+                    lappend buffers $inst
+                }
+                lappend next [$output getNet]
+            }
+        }
+        lappend levels $buffers
+        set nets $next
+    }
+    return $levels
+}
+
+# Return a buffer's output slew in ps, the worse of the two corners, which is the slow one
+proc output_slew {inst} {
+    return [get_property [sta::find_pin [[$inst findITerm Y] getName /]] slew_max]
+}
+
+# Return the load on a buffer's output in fF at the slow corner, pins and estimated wire
+proc output_load {inst} {
+    return [sta::capacitance_sta_ui [sta::Net_capacitance [sta::find_net [[[$inst findITerm Y] getNet] getName]] slow max]]
+}
+
+# Give every tree buffer and register-file clock buffer the smallest cell that drives its load within the slew target.
+# Levels are sized from the leaves up, so that each buffer sees the input pins of its final loads. Swapping a cell
+# drops the estimate of the net at its input, so the wires are estimated again before each level.
+step "clock tree sizing"
+set tree_masters [list $cts_buffer $cts_root_buffer]
+set tree_buffers {}
+set sized {}
+foreach buffers [lreverse [clock_buffer_levels]] {
+    estimate_parasitics -placement
+    foreach inst $buffers {
+        if {[[$inst getMaster] getName] ni $tree_masters} continue
+        set load [output_load $inst]
+        foreach cell $cts_size_cells {
+            $inst swapMaster [$db findMaster $cell]
+            if {[output_slew $inst] <= $cts_max_slew} break
+        }
+        lappend tree_buffers $inst
+        dict lappend sized $cell $load
+    }
+}
+foreach cell $cts_size_cells {
+    if {![dict exists $sized $cell]} continue
+    set loads [dict get $sized $cell]
+    puts [format "%-20s %4d buffers, load %5.1f to %5.1f fF" $cell [llength $loads] \
+        [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report the slews that the sizing left, which grow a little as the levels above shrink
+set worst 0.0
+set over 0
+foreach inst $tree_buffers {
+    set slew [output_slew $inst]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $cts_max_slew} {
+        incr over
+    }
+}
+puts [format "Worst tree buffer output slew %.1f ps at SS; %d buffers over %.0f ps" $worst $over $cts_max_slew]
+
 # Return the late slow-corner arrival in ps at the clock pin of every register and macro, by name without escapes
 proc clock_sinks {} {
     sta::worst_slack_cmd max
@@ -299,7 +379,9 @@ proc walk_tree {net} {
 # Put a chain of delay buffers in front of one input pin
 proc delay_pin {iterm count} {
     global block db balance_buffer balance_index
-    set location [[$iterm getInst] getLocation]
+    # Put the chain at the pin, since a register file's clock pins lie far from its origin
+    lassign [$iterm getAvgXY] found x y
+    set location [expr {$found ? [list $x $y] : [[$iterm getInst] getLocation]}]
     set net [$iterm getNet]
     $iterm disconnect
     for {set index 0} {$index < $count} {incr index} {

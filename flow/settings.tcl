@@ -135,6 +135,15 @@ set scan_port_buffer BUFx2_ASAP7_75t_R
 set cts_buffer BUFx12_ASAP7_75t_R
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_skew_target 80
+# The builder places BUFx12 throughout, and each tree buffer and register-file clock buffer is then given the first
+# cell of this list whose output slew at SS, on the placement estimate of its load, is within cts_max_slew.
+# BUFx4f and BUFx12f are left out, because BUFx5 and BUFx12 drive about as much with less input capacitance.
+set cts_size_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# The kit's buffers slew 1.55 to 1.6 times slower at SS than at TT, so 60 ps at SS is about 38 ps at TT.
+# That keeps the tree's nets under the worst clock-pin slew of the release run (47.2 ps at TT) and well inside
+# the 60 ps limit at TT, with room for the gap between the placement estimate and extracted wires.
+set cts_max_slew 60.0
 # Leaf clock gates are copied, one for each group of nearby registers, before the tree is built
 set gate_clone_cell ICGx4_ASAP7_75t_R
 # Leaf gates on one buffer of the tree, and their largest spread in um
@@ -148,9 +157,13 @@ set gate_group_size 20
 set gate_group_span 30.0
 set macro_clock_pins {wclk rclk}
 # Branches are balanced by chains of delay buffers at the highest pin, each chain rounded to the nearest
-# whole buffer, so that a sink ends at most half a step late or early
-set balance_buffer BUFx4_ASAP7_75t_R
-set balance_step 36.0
+# whole buffer, so that a sink ends at most half a step late or early.
+# A chain buffer drives one input pin, which the smallest buffer does well within the slew target.
+# The step is what one BUFx2 adds at SS on the built tree, 35 ps on average. Nearly every chain is a single
+# buffer fed by a tree net of up to 60 ps slew, so the step is well above the 23 ps that BUFx2 takes
+# inside a chain.
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_step 35.0
 set balance_tolerance 50.0
 set balance_passes 3
 set cts_hold_margin 15

@@ -445,20 +445,21 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 }
 estimate_parasitics -placement
 
-# Keep the timing repairs off the built tree. Setup repair otherwise swaps tree buffers to faster flavors,
+# Keep the timing repairs off the built tree's buffers. Setup repair otherwise swaps them to faster flavors,
 # which in a trial took whole branches up to 145 ps early and the skew at SS from 51 to 168 ps.
+# The gates stay free, since design repair must be able to buffer their enables.
 set kept 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|ICG|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
         $inst setDoNotTouch 1
         incr kept
     }
 }
-puts "$kept clock tree cells kept from timing repair"
+puts "$kept clock tree buffers kept from timing repair"
 
 # Take the port budgets from the built tree
 step "constraints on the built tree"

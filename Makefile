@@ -67,7 +67,7 @@ ci-early: ci-flow
 # modes (recording its figures in runs/signoff.csv), the project's own checks and the hand-off views
 # with their check. Every part runs, and the target fails if any of them fails.
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS := check_scan_chains measure root_enables four_state_reset four_state_reset_case idle_sram_access power_ratios power_cases
+OWN_CHECKS := check_scan_chains measure root_enables four_state_reset four_state_reset_case idle_sram_access power_ratios power_cases clock_activity clock_activity_case
 SIGNOFF_SPEF := $(FLOW_OUT)/6_final.spef
 
 .PHONY: signoff-full signoff-own

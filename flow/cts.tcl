@@ -447,7 +447,9 @@ estimate_parasitics -placement
 
 # Keep the timing repairs off the built tree's buffers. Setup repair otherwise swaps them to faster flavors,
 # which in a trial took whole branches up to 145 ps early and the skew at SS from 51 to 168 ps.
-# The gates stay free, since design repair must be able to buffer their enables.
+# The gates stay free, since design repair must be able to buffer their enables. The supplies are connected
+# first, because global_connect passes over do-not-touch cells.
+global_connect
 set kept 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

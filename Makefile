@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/hazelwood_egq.toml
 
-.PHONY: help bench model lint ci ci-function ci-flow ci-early signoff signoff-early signoff-function
+.PHONY: help bench model lint ci ci-function ci-flow ci-early ci-unit signoff signoff-early signoff-function
 
 help:
 	@echo "targets: bench model lint synth floorplan place ci signoff-function signoff-early signoff"
@@ -46,13 +46,17 @@ signoff-early: build/flow/3_place.odb
 
 # continuous integration: function, the flow through placement with its
 # checks, the floorplan targets (and a flipped macro that must fail them),
-# and the early sign-off run on the placed database. The function checks run
+# the early sign-off run on the placed database, and the register-file reset test. The function checks run
 # beside the flow, each at its own fixed thread count.
 CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 8
 
 ci:
-	$(MAKE) -j2 ci-function ci-early
+	$(MAKE) -j2 ci-function ci-early ci-unit
+
+# unit tests of a few seconds
+ci-unit:
+	tests/unit/macro_reset/run.sh all
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_FUNCTION) -j $(CI_FUNCTION_THREADS) --out build/signoff/ci-function

@@ -5,7 +5,8 @@
 #   random    constrained random traffic, two runs per seed in SEEDS: every stimulus, and no always-on resets
 #   directed  every scenario of the testbench's table
 #   cases     each tests/cases/gating_*.patch applied to a copy of rtl/ must fail a run that passes on rtl/
-# CYCLES, CASE_SEEDS, CASE_CYCLES and RUN_LIMIT (seconds per run) can be set, GATING_OUT names the build folder.
+# CYCLES, CASE_SEEDS, CASE_CYCLES and RUN_LIMIT (seconds per run) can be set, GATING_OUT names the build folder,
+# and CASES (a pattern, default gating_*) picks the cases.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
@@ -161,9 +162,9 @@ fi
 # Each broken enable must fail a run that passes on the design as written
 if [ "$mode" = cases ] || [ "$mode" = all ]; then
   shopt -s nullglob
-  patches=(tests/cases/gating_*.patch)
+  patches=(tests/cases/${CASES:-gating_*}.patch)
   if [ ${#patches[@]} -eq 0 ]; then
-    echo "FAIL: no tests/cases/gating_*.patch found"
+    echo "FAIL: no tests/cases/${CASES:-gating_*}.patch found"
     exit 1
   fi
   binary=$out/design/obj/tb_gating

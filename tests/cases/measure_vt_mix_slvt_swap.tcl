@@ -7,12 +7,14 @@ puts "case: reading $file"
 read_db $file
 set db [ord::get_db]
 
-# Swap every second RVT logic cell to its SLVT twin, which has the same footprint and pins
+# Swap every second RVT logic cell to its SLVT twin, which has the same footprint and pins. The clock tree's
+# buffers are kept from repair in the flow (dont_touch), and the copy leaves them as they are.
 set swapped 0
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
     set cell [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_R$} $cell -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]} continue
+    if {[$inst isDoNotTouch]} continue
     if {[incr index] % 2} continue
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {

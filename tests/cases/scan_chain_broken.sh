@@ -26,8 +26,9 @@ import sys
 
 text = open(sys.argv[1]).read()
 
-# Invert chain 3 at its scan input buffer, whose input the netlist writes as an escaped bit or a vector bit
-text, count = re.subn(r"(scan_in_buffer_3 \(\.A\()(\\scan_in\[3\] |scan_in\[3\])\)", r"\1~\2)", text)
+# Invert chain 3 at its scan input buffer, whose input is the port bit (escaped or a vector bit) or the net of
+# a port buffer that the flow put in front of it
+text, count = re.subn(r"(scan_in_buffer_3 \(\.A\()(\\\S+ |[\w$\[\]]+)\s*\)", r"\1~\2)", text)
 if count != 1:
     sys.exit("scan_chain_broken: scan_in_buffer_3 not found")
 

@@ -227,7 +227,11 @@ uncertainty and 5% derates on cells and nets.
      - the update register's gate takes ``fc_valid``
    * - trunk flop to the write-side and scheduler root gates
      - about 950 ps less the insertion delay below the gate
-     - the longest enable path (finding R3)
+     - the longest enable path (finding R3). With the enables of release 1.1,
+       at placement in the run of commit ``40e9902`` (``make root_enables``):
+       +182.4 ps to the write-side gate (from ``read.done_valid``), +286.7 ps
+       to the scheduler's, +249.4 ps to the read side's and +263.1 ps to the
+       macros'
    * - macro read to decode register
      - 1250 - 38 - 240 = 972 ps
      - 218 ps clock-to-output with the 10% derate of a typical-only view

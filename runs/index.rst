@@ -156,3 +156,11 @@ Runs
      - 0
      - 0 (258 rules)
      - 71,226 cells, 21,136.3 um2 die
+   * - ``partial-load-enables.rst``, release 1.1 run, clean ``make signoff`` of ``40e9902``
+     - GDS, SIGNOFF FAIL (``electrical``: one net 5.4 ps over the slew limit at SS)
+     - +16.7
+     - 0
+     - +7.1 (SS), +12.0 (TT), +5.2 (FF)
+     - 0
+     - 0 (258 rules)
+     - 75,012 cells, 21,136.3 um2 die

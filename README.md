@@ -11,21 +11,51 @@ macros.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final database of the release run
-(`runs/closure-signoff.rst`): the payload macros in mirrored pairs across the
-middle with bank 0 at the east end, the header macros flush with the east
-edge, crossbar pins on the north edge and link pins on the south edge.
+The picture is the final database of the release 1.1 run of commit
+`40e9902` (`runs/partial-load-enables.rst`): the payload macros in mirrored
+pairs across the middle with bank 0 at the east end, the header macros flush
+with the east edge, crossbar pins on the north edge and link pins on the
+south edge.
 
 ## Status
 
-The `signoff` command passes the release run: SIGNOFF PASS, with 28 checks
-passed and none open (frozen, antenna, rebuilt, levels, faults and record not
-applicable), in both modes and at SS, TT and FF on extracted wires. One
-target of the specification that the command does not measure is still
-missed after three attempts: partial-load power for standard cells alone is
-46.7% of full load against 40% (35.9% with the SRAM estimate, which meets
-it). It stands in `signoff/pending` with its cause, so the design as a whole
-is **not signed off**. Every other own check passes.
+Release 1.0 (`7ee667b`) is the last release: SIGNOFF PASS, with one
+target missed, partial-load power. Release 1.1, which fixes that target at
+its cause, has **not landed**. Its clean run of commit `40e9902` met the
+power target (31.6% of full load for standard cells, 28.1% with the
+register files' estimate, against 40%) and every other target but one:
+`signoff` gave **SIGNOFF FAIL** on `electrical`, since one net of 104 sinks
+reached 0.3254 ns of slew at SS against 0.32 ns. Two own-check bad-input
+cases also broke on the new netlist. All three are corrected in `9c0715c`,
+but no clean `make signoff` of the corrected commit has been run, so the
+current design is **not signed off**. `signoff/pending` is empty: every
+target of the specification is meant to pass.
+
+## Release 1.1 (not landed)
+
+One `make signoff` of commit `40e9902` from a clean clone with an empty
+`build/`, eight threads, nothing changed while it ran, took 242 minutes
+(12:48 to 16:50 UTC) and ended with exit status 2:
+
+- sign-off: SIGNOFF FAIL, 27 checks passed, `electrical` failed on 18 pins
+  of one net (worst 5.4 ps over at SS; TT and FF within the limit);
+- own checks: every check passed, partial-load power and clock activity
+  among them, but the scan check's and the Vt check's bad-input cases
+  stopped before their check, on names that the new netlist no longer has;
+- hand-off: views written, and their check and its four bad-input cases
+  passed.
+
+The slew miss came from setup and hold repair at global route, after that
+stage's design repair: the route stage now ends its repairs with a second
+design repair, which on that run's database buffered that net alone
+(`9c0715c`). The run record is `runs/partial-load-enables.rst`.
+`runs/signoff.csv` still holds release 1.0's figures, since 1.1 has not
+been released.
+
+CI, as a new user runs it (`.ci/run` on a clean clone of `9c0715c`, empty
+`build/` and `HOME`), took 16 minutes and exited 0: the function checks, the flow to placement
+with its checks and the early sign-off run, and the register-file reset
+test, two at a time.
 
 ## Release 1.0
 
@@ -41,71 +71,83 @@ bad-input case, whose pattern no longer matched the netlist's vector ports;
 the case was corrected in `5def348` and fails as it must on the release
 netlist. `signoff run --release` on the release database afterwards gave
 SIGNOFF PASS with 29 checks passed, the record among them.
-Commits after `7ee667b` change the pending list, documents, run records, the
-scan check's bad-input case and the IR map script; no input of the flow.
+Until the release 1.1 changes, commits after `7ee667b` changed the pending
+list, documents, run records, the scan check's bad-input case and the IR map
+script; no input of the flow.
 
 ## RTL freeze
 
-The RTL was frozen at commit `bab6e9a` with `HEADER_ENTRIES` = 32. One change
-has been made since, for a reason from the timing reports: the entry table
-keeps a third credit need per queue, so that the age-matrix scan no longer
-feeds the credit check (`doc/plan.rst`, The issue loop). It was reviewed
-against the requirements and the plan (`doc/design_review.rst`, R20 to R22),
-the pipeline model was brought to its per-queue form (`doc/model_check.rst`),
-and a lock-step test compares it with the frozen table on every output and
-cycle (`tests/unit/entry_table/run.sh`). With it, synthesis gives 53,995
-standard cells. The outline is fixed there, at 183.762 x 115.020 um (core
-179.442 x 110.700 um), in the flow settings (`die_outline`) and in the
-sign-off limits (`die_area_um2` at most 21,136.4 um2).
+The RTL was frozen at commit `bab6e9a` with `HEADER_ENTRIES` = 32. Two changes
+have been made since, each for a reason from the reports:
+
+- The entry table keeps a third credit need per queue, so that the age-matrix
+  scan no longer feeds the credit check (`doc/plan.rst`, The issue loop). It
+  was reviewed against the requirements and the plan (`doc/design_review.rst`,
+  R20 to R22), the pipeline model was brought to its per-queue form
+  (`doc/model_check.rst`), and a lock-step test compares it with the frozen
+  table on every output and cycle (`tests/unit/entry_table/run.sh`).
+- For release 1.1, each root clock gate opens only for an edge at which one of
+  its registers can change, in place of the group's busy terms, which held the
+  roots open in 97 to 98% of the partial-load window (`doc/plan.rst`, Clocks
+  and resets; `runs/partial-load-enables.rst`). It was reviewed the same way
+  (R23 and R24, both fixed), the pipeline model checks that a closed scheduler
+  gate loses nothing, a lock-step test runs the design against a copy with
+  every root gate open (`tests/unit/gating/run.sh`), and the review's
+  counterexample is a directed test (`tests/unit/threshold/run.sh`).
+
+The outline is fixed at 183.762 x 115.020 um (core 179.442 x 110.700 um), in
+the flow settings (`die_outline`) and in the sign-off limits (`die_area_um2`
+at most 21,136.4 um2).
 
 ## Targets and results
 
-The figures come from the release run, commit `7ee667b`, unless the row says
-otherwise.
+The figures come from the release 1.1 run, commit `40e9902`, which failed
+sign-off on slew (see Status), unless the row says otherwise. Release 1.0's
+figures are beside them in `runs/partial-load-enables.rst`.
 
 | target | limit | result | source |
 | --- | --- | --- | --- |
-| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +11.2 ps at SS (age matrix to `third_need`), +268 ps TT, +349 ps FF, both modes | sign-off `slack` |
-| hold, extracted | 0 ps at SS, TT and FF | +13.3 ps SS, +16.6 ps TT, +7.4 ps FF, both modes | sign-off `slack` |
-| skew over every `clk` sink | 80 ps at each corner | 74.1 ps SS, 49.2 ps TT, 47.2 ps FF | `make measure_skew` |
-| clock slew | Liberty's and the specification's limits | 47.2 ps at TT (limit 60), no pin over | sign-off `clocks` |
-| port skew | 62.5 ps | 24.7 ps SS | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over; worst slew 0.285 ns at SS (limit 0.32) | sign-off `electrical` |
-| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 53,995 synthesized; 71,226 routed with taps and fill aside (10,321 hold buffers, 830 clock delay buffers) | sign-off `size`, final netlist |
-| outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 53.0% at floorplan, 65.0% final | `make measure_utilization`, sign-off `goals` |
-| Vt mix | SLVT at most 32% of standard cells | 6.53% | `make measure_vt_mix` |
-| clock gating | at least 92% of flops behind a gate | 99.13% | `make measure_clock_gating` |
+| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +16.7 ps at SS, +272.5 ps TT, +356.6 ps FF in functional mode; +202.8 ps at SS in shift mode | sign-off `slack` |
+| hold, extracted | 0 ps at SS, TT and FF | +7.1 ps SS, +12.0 ps TT, +5.2 ps FF, both modes | sign-off `slack` |
+| skew over every `clk` sink | 80 ps at each corner | 71.3 ps SS, 43.1 ps TT, 34.4 ps FF | `make measure_skew` |
+| clock slew | Liberty's and the specification's limits | 49.5 ps at TT (limit 60), no pin over | sign-off `clocks` |
+| port skew | 62.5 ps | 27.5 ps SS | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **miss**: 18 pins of one net over the 0.32 ns slew limit at SS, worst 0.3254 ns (0.3187 ns at FF, 0.3103 ns at TT); capacitance within limits; fanout has no limit | sign-off `electrical` |
+| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 54,697 synthesized; 75,012 routed with taps and fill aside (13,080 hold buffers, 649 clock delay buffers) | sign-off `size`, final netlist |
+| outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 53.2% at floorplan, 66.1% final | `make measure_utilization`, sign-off `goals` |
+| Vt mix | SLVT at most 32% of standard cells | 6.39% | `make measure_vt_mix` |
+| clock gating | at least 92% of flops behind a gate | 99.12% | `make measure_clock_gating` |
 | routing, DRC, LVS | no violation, signals on M2 to M7 | 0 router violations; `routing`, `drc` (258 rules) and `lvs` pass | sign-off |
 | throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, sign-off `bench` |
 | cut-through latency | at most 9 cycles | 7 cycles, from idle and awake | `test=latency` |
 | gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | sign-off `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (2 equivalent), 19 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesized and to the RTL | `equiv` proved; `rtl` proved every output, clock, reset and macro input and 8,942 of 9,429 register next states, with 0 differences in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
-| scan shift | 17 chains, none broken | 17 of 17 on the final netlist (chains 0 and 8 invert, by their odd length) | `make check_scan_chains` |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20; both control survivors fail a test outside the locked testbench (`tests/unit/gating`, `tests/unit/macro_reset`) | sign-off `mutants` |
+| equivalence | final netlist equal to synthesized and to the RTL | `equiv` proved; `rtl` proved every output, clock, reset and macro input and 8,857 of 9,431 register next states, with 0 differences in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+| scan shift | 17 chains, none broken | 17 of 17 on the final netlist, none inverting (16 of 582 flops, one of 40) | `make check_scan_chains` |
 | no SRAM access when idle | none in `test=idle` | none on any of the 12 macros | `make idle_sram_access` |
-| idle power | at most 15% of full-load standard-cell power | 2.74% (0.475 of 17.35 mW) | `make power_ratios` |
-| partial-load power | at most 40% of full load | 46.7% for standard cells (**miss**, pending); 35.9% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
+| idle power | at most 15% of full-load standard-cell power | 2.77% (0.457 of 16.53 mW) | `make power_ratios` |
+| partial-load power | at most 40% of full load | 31.59% for standard cells (5.22 of 16.53 mW); 28.09% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
 | four-state reset | no control output unknown after reset | none unknown on the final netlist | `make four_state_reset` |
-| IR drop | 2.4% at the workload's power | 1.27% on VDD (8.9 mV), 1.24% on VSS (8.7 mV), at 35.5 mW with the register files' estimate | sign-off `ir` |
+| IR drop | 2.4% at the workload's power | 1.49% on VDD (10.4 mV), 1.20% on VSS (8.4 mV), at 34.7 mW with the register files' estimate | sign-off `ir` |
 
 ![IR drop on VDD, M1](doc/images/ir_vdd.png)
 ![IR drop on VSS, M1](doc/images/ir_vss.png)
 
 The maps show the worst static drop at M1 in each square micron, blue for
-none and red for the worst (8.9 mV on VDD and 8.7 mV on VSS), with the macros in grey. They
-are drawn by `flow/ir_map.py` from sign-off's voltage tables of the release
-run, and `make ir_split` splits the worst point's drop by layer
-(`runs/closure-signoff.rst`).
+none and red for the worst (10.4 mV on VDD and 8.4 mV on VSS), with the
+macros in grey. They are drawn by `flow/ir_map.py` from sign-off's voltage
+tables of the release 1.1 run of `40e9902`. `make ir_split` splits the worst
+point's drop by layer (`runs/closure-signoff.rst`, on release 1.0).
 
 ## Hand-off views
 
 `make handoff` (part of `make signoff`) writes these into
 `build/flow/handoff/`, and `flow/handoff_check.py` checks that they agree:
 pins by name, direction, side and layer across LEF, Liberty, netlists and
-SPEF, and every port arc of the models against flat timing of the extracted
-database at each corner, within 2 ps or 0.2%. `doc/integration.rst` is the
-guide for placing the block.
+SPEF, and every port arc of the models, early and late, read back into
+OpenSTA against flat timing of the extracted database at each corner, within
+2 ps or 0.2%. `doc/integration.rst` is the guide for placing the block.
 
 | view | file |
 | --- | --- |
@@ -114,48 +156,49 @@ guide for placing the block.
 | netlist, and with physical cells for LVS | `hazelwood_egq.v`, `hazelwood_egq_lvs.v` |
 | parasitics at SS, TT and FF (one extraction) | `hazelwood_egq_{SS,TT,FF}.spef` |
 | constraints of each mode | `hazelwood_egq_func.sdc`, `hazelwood_egq_shift.sdc` |
-| timing models, functional mode | `hazelwood_egq_{SS,TT,FF}.lib` |
+| timing models, functional mode: late (max) and early (min) library of each corner | `hazelwood_egq_{SS,TT,FF}.lib`, `hazelwood_egq_{SS,TT,FF}_early.lib` |
 | what each view assumes, and the budgets' clock reference | `README.txt` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`,
-`doc/units.rst`), the review table with the review of the third-need change
-(`doc/design_review.rst`), the two Murphi models with the pipeline model in
-its per-queue form (`doc/model_check.rst`), the RTL, the testbench with its
-reference model, the flow from RTL to GDS, sign-off (SIGNOFF PASS in the
-release run), the hand-off views with their check, the integration notes
-(`doc/integration.rst`), and every own check but one. The project's own
-checks each have a case in `tests/cases` that must fail.
+`doc/units.rst`), the review table with the reviews of the third-need change
+and of the root-gate enables (`doc/design_review.rst`), the two Murphi models
+with the pipeline model's gate check (`doc/model_check.rst`), the RTL with
+the root-gate enables of release 1.1, the testbench with its reference model
+(locked since `62471be`), the unit tests outside it, the flow from RTL to
+GDS, the hand-off views with early and late timing models and their check,
+the integration notes (`doc/integration.rst`, on release 1.0's figures), and
+the own checks, each with a case in `tests/cases` that must fail. Partial-load
+power meets its target in the release 1.1 run (31.6% against 40%, from
+46.7% in release 1.0), so it has left the pending list.
 
-Open, in `signoff/pending`: partial-load power for standard cells (46.7%
-against 40%). In the partial-load window the four root gates are open in 97
-to 98% of cycles, because the busy terms hold them open while a cut-through
-TLP waits for its next line, so the whole distribution runs. Three attempts
-are recorded: delay chains below the leaf gates (9% less partial-load power,
-dropped because gate enables fell short), the tree rebuilt by structure
-(51.7% to 44.9% in the trial run, 46.7% in the release run), and smaller tree
-and delay cells (about 42.6%, an estimate on the trial netlist, not taken
-through timing). The remaining fix is an RTL change to the busy terms that
-open the root gates.
+Open:
+
+- Release 1.1 itself: a clean `make signoff` of a commit at or after
+  `9c0715c`, which must give SIGNOFF PASS with the slew repair, and exit 0
+  with the two corrected cases. On this machine such a run takes about four
+  hours.
+- From it, `runs/signoff.csv`, the hand-off views' figures in
+  `doc/integration.rst` (insertion delays, IR, power, cell counts and scan
+  chain lengths, now release 1.0's), and `signoff run --release`.
 
 ## Known weaknesses
 
-- The release run's flow ran from a clean checkout of `7ee667b`; `signoff/pending` was brought to `dc92023` (the slack row removed, on the flow's extracted hold of +13.3 ps at SS and +7.4 ps at FF) before its sign-off step began. No other input differs.
-- The make target of the release run ended with an error from its own checks (partial-load power, and the scan check's bad-input case, corrected after the run); a clean `make signoff` of the corrected commit has not been run.
-- Partial-load power stays over its target for standard cells (see the table). The root gates are open in 97 to 98% of the partial-load window because the busy terms hold them open while a cut-through TLP waits for its next line; an RTL change to those terms is the remaining fix and has not been made.
-- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on the first sign-off run's database; rerouting every net got past it (hold -7.9/-17.5 ps to +19.4/+2.1 ps on the second run's database, 82 minutes), but that ECO is not in the flow.
-- Extraction reads the launch clock about 12 ps earlier than the global route's estimate, and hold is covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
-- The clock tree carries 830 delay buffers, more than the few hundred aimed at, and its latency at SS is about 490 ps after the tree, not 400 ps.
-- The hand-off Liberty models carry latest output delays only, single-value setup and hold, no derate and no shift-mode model; the register files' GDS cells are empty, since the kit ships no layout for them.
-- The entry table's bounded formal check reaches 7 cycles at 32 entries; the lock-step test is the main evidence, and it is not in CI (it reads the frozen revision from git).
-- The age-matrix scan now ends at `third_need`, the worst setup path of the block at +11.2 ps at SS in the release run (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
-- The pipeline model keeps per-entry ready bits, not the RTL's per-queue ready terms, and its 4- and 5-entry runs use VC 0 only (`doc/model_check.rst`).
+- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on the first sign-off run's database; rerouting every net got past it (82 minutes on the second run's database), but that ECO is not in the flow.
+- Hold buffers rose from 10,321 in release 1.0 to 13,080 in the release 1.1 run. The sized tree's later and smaller branches need more hold repair after the tree (10,959 buffers there, against 8,723 in a trial run of the same placement with the unsized tree, which ended with 11,432), and hold is still covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
+- The clock tree's latency at SS is about 530 to 590 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree; the tree step has a slew target of 60 ps at SS on placement estimates, and 10 buffers end up to 0.4 ps over it.
+- After an always-on reset an idle port raises `pm_idle` earlier than it would with its clocks running, since the core's view of the threshold acknowledge is clocked only with the write side (`doc/interface.rst`, Resets, which specifies this). The lock-step gating test allows exactly that difference.
+- The lock-step gating test, the threshold sweep and the entry table's lock-step test are not in CI; the gating test's random traffic loads the port 8 to 18% on average, with saturated bursts.
+- The hand-off Liberty models hold single-value setup and hold, no derate and no shift-mode model, and are compared with flat timing at a 10 fF load only; the register files' GDS cells are empty, since the kit ships no layout for them.
+- The entry table's bounded formal check reaches 7 cycles at 32 entries; the lock-step test is the main evidence (it reads the frozen revision from git).
+- The age-matrix scan ends at `third_need`, a near-critical setup path of the block (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
+- The pipeline model keeps per-entry ready bits, not the RTL's per-queue ready terms, its 4- and 5-entry runs use VC 0 only, and it has no WRR order registers, so their settling behind a closed scheduler gate is argued, and covered by the lock-step gating test, not model-checked (`doc/model_check.rst`).
 - The row census of the entry table runs in `make bench` only, not in sign-off's bench, coverage, mutants or gate-level runs.
 - A burst of activity shorter than one `aon_clk` cycle may not lower `pm_idle` (`doc/interface.rst`, Idle and sleep).
-- One control mutant survives (`egq_write.v` payload write enable in reset): it writes zeros into a line that reset frees and that is written again before it is read, so no port shows it.
-- Scan chains 0 and 8 are inverting (odd length, and the scan flop's only output is inverted); the shift check accepts each chain's polarity.
-- CI's time was not measured after its function and flow parts were put side by side.
+- A scan chain of odd length inverts, since the scan flop's only output is inverted: chains 0 and 8 did in release 1.0, none does in the release 1.1 run (16 chains of 582 flops, one of 40). The shift check accepts each chain's polarity, and the flow writes it beside the final database.
+- No flow stage reads slew on the extracted wires: the slew miss of the release 1.1 run was first seen by sign-off. The design repair added after the repairs at global route has been run on that run's global-route database only, not through routing.
+- Clock power is measured with zero-delay activity from one seed of each window, and the register files' own clock-pin power is not in any figure, since their Liberty carries no power tables.
 
 ## Using it
 
@@ -172,11 +215,16 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement, in `build/flow` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make final` | scan stitching, clock tree, timing repair, routing, the routed ECO, fill, netlist, SPEF and GDS |
-| `make check_scan_chains measure four_state_reset idle_sram_access power_ratios` | the project's own checks on the final database and netlist |
+| `make check_scan_chains measure four_state_reset idle_sram_access power_ratios` | the project's own checks on the final database and netlist; `power_ratios` splits each window's power into tree, registers, logic and hold buffers |
 | `make handoff` | the hand-off views and their check |
 | `make ir_split` | the IR drop of each rail split by layer, on a sign-off run's power |
 | `tests/unit/entry_table/run.sh all` | the entry table's lock-step test, bounded check, directed cases and wrong-table cases |
-| `make ci` | the test command: the checks that CI runs |
+| `tests/unit/gating/run.sh all` | the root clock gating against a copy with every root gate open, random and directed, and eight broken enables that must fail (about 15 minutes) |
+| `tests/unit/macro_reset/run.sh all` | four-state RTL run: every register-file enable 0 from the second edge of a core reset, and its bad case (in CI, a few seconds) |
+| `tests/unit/threshold/run.sh all` | the threshold handshake after an always-on reset, swept over the write's offset, and its bad case |
+| `make root_enables` | setup of the root-gate enables at placement, at SS, and its bad case |
+| `make clock_activity clock_activity_case` | root and leaf gate open fractions, clock branch power and the enable terms of each root in the power windows, and a root tied open that must fail |
+| `make ci` | the test command: the checks that CI runs; `.ci/run` on a clean clone of `9c0715c` with an empty `build/` and `HOME` took 16 minutes (958 s, eight and six threads side by side) and exited 0 |
 | `make signoff` | the flow to GDS, then `signoff run` with every group (recording `runs/signoff.csv`), every own check and the hand-off, side by side |
 
 `build/` is where every result goes. Each flow stage reruns when the content of

@@ -50,6 +50,12 @@ repair_design -slew_margin $grt_slew_margin
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 set sta_crpr_enabled 1
+# Repair slew again after each repair, in the same incremental route, since the repairs change loads. In the
+# release 1.1 run a 104-sink net was at 306 to 312 ps on these estimates after the setup and hold repairs, over
+# the 256 ps that the margin asks for, and 325 ps extracted at SS against the 320 ps limit. A design repair after
+# them buffered that net alone, to 79 to 81 ps at its sinks. A separate incremental route for it stopped on
+# EST-0104 (inconsistent parasitics state) after the hold repair's.
+repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_setup.rpt
 global_connect
@@ -65,25 +71,12 @@ if {$grt_repair_hold && [sta::time_sta_ui [sta::worst_slack_cmd min]] < max($grt
         puts "Hold fix pass $pass: [hold_fix_apply $plan $hold_fix_buffer] buffers"
         estimate_parasitics -global_routing
     }
+    repair_design -slew_margin $grt_slew_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_route_congestion_incremental.rpt
     global_connect
     estimate_parasitics -global_routing
 }
-
-# Repair slew once more, after the setup and hold repairs have changed the loads. In the release 1.1 run a
-# 104-sink net that the first design repair had left was at 306 to 312 ps on these estimates after the repairs,
-# over the 256 ps that the margin asks for, and 325 ps extracted at SS against the 320 ps limit. On that run's
-# database this step buffered that net alone, to 79 to 81 ps at its sinks.
-step "slew repair at global route"
-detailed_placement
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin $grt_slew_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_slew.rpt
-global_connect
-estimate_parasitics -global_routing
 report_corners "global route, repaired"
 report_skew "global route, repaired"
 

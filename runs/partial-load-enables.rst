@@ -413,11 +413,19 @@ against the SDC's 0.32 ns, on 18 of its pins (0.3103 ns at TT, 0.3187 ns at
 FF). Read on the run's global-route database, its sinks were at 306 to
 312 ps after the setup and hold repairs. Those repairs come after the
 design repair at global route, so nothing held the net to that repair's 20%
-margin (256 ps) once they had run. A design
-repair run at that point on the same database found that net alone and
-buffered it, to 79 to 81 ps at its sinks. The route stage now ends its
-repairs with that design repair (commit ``9c0715c``); no full run has been
-made with it.
+margin (256 ps) once they had run. A design repair run at that point on the
+same database found that net alone and buffered it, to 79 to 81 ps at its
+sinks. As a separate incremental route after the hold repair's (commit
+``9c0715c``), that repair stopped on EST-0104 (inconsistent parasitics
+state) when the route stage was run from the run's clock-tree database; it
+now follows the setup repair and the hold repair inside their own
+incremental routes (commit ``1439713``). Run so from the same clock-tree
+database through global routing, the repair after setup repair found one
+net over the margin and buffered it, the one after hold repair found none,
+three of its 18 pins read 84 to 88 ps on the final global route's estimates, and the
+global route's setup, hold and skew were those of the release run
+(+19.9 ps, +24.0 / +13.5 ps, 61.1 ps at SS). Detailed routing, extraction and
+sign-off have not been run with it.
 
 Two own-check cases failed on the new netlist, not on their check: the scan
 case looked for the scan input port at ``scan_in_buffer_3``, which now has a

@@ -26,7 +26,8 @@ power target (31.6% of full load for standard cells, 28.1% with the
 register files' estimate, against 40%) and every other target but one:
 `signoff` gave **SIGNOFF FAIL** on `electrical`, since one net of 104 sinks
 reached 0.3254 ns of slew at SS against 0.32 ns. Two own-check bad-input
-cases also broke on the new netlist. All three are corrected in `9c0715c`,
+cases also broke on the new netlist. All three are corrected (`9c0715c`,
+`1439713`),
 but no clean `make signoff` of the corrected commit has been run, so the
 current design is **not signed off**. `signoff/pending` is empty: every
 target of the specification is meant to pass.
@@ -45,10 +46,11 @@ One `make signoff` of commit `40e9902` from a clean clone with an empty
 - hand-off: views written, and their check and its four bad-input cases
   passed.
 
-The slew miss came from setup and hold repair at global route, after that
-stage's design repair: the route stage now ends its repairs with a second
-design repair, which on that run's database buffered that net alone
-(`9c0715c`). The run record is `runs/partial-load-enables.rst`.
+The slew miss came from setup repair at global route, after that stage's
+design repair: a design repair now follows the setup and the hold repair
+there (`1439713`). Run from that run's clock-tree database through global
+routing, it buffered that net alone, and the global route's setup, hold and
+skew were those of the run; detailed routing has not been run with it. The run record is `runs/partial-load-enables.rst`.
 `runs/signoff.csv` still holds release 1.0's figures, since 1.1 has not
 been released.
 
@@ -176,7 +178,7 @@ power meets its target in the release 1.1 run (31.6% against 40%, from
 Open:
 
 - Release 1.1 itself: a clean `make signoff` of a commit at or after
-  `9c0715c`, which must give SIGNOFF PASS with the slew repair, and exit 0
+  `1439713`, which must give SIGNOFF PASS with the slew repair, and exit 0
   with the two corrected cases. On this machine such a run takes about four
   hours.
 - From it, `runs/signoff.csv`, the hand-off views' figures in
@@ -197,7 +199,7 @@ Open:
 - The row census of the entry table runs in `make bench` only, not in sign-off's bench, coverage, mutants or gate-level runs.
 - A burst of activity shorter than one `aon_clk` cycle may not lower `pm_idle` (`doc/interface.rst`, Idle and sleep).
 - A scan chain of odd length inverts, since the scan flop's only output is inverted: chains 0 and 8 did in release 1.0, none does in the release 1.1 run (16 chains of 582 flops, one of 40). The shift check accepts each chain's polarity, and the flow writes it beside the final database.
-- No flow stage reads slew on the extracted wires: the slew miss of the release 1.1 run was first seen by sign-off. The design repair added after the repairs at global route has been run on that run's global-route database only, not through routing.
+- No flow stage reads slew on the extracted wires: the slew miss of the release 1.1 run was first seen by sign-off. The design repair added after the repairs at global route has been run from that run's clock-tree database through global routing only, not through detailed routing and extraction.
 - Clock power is measured with zero-delay activity from one seed of each window, and the register files' own clock-pin power is not in any figure, since their Liberty carries no power tables.
 
 ## Using it

@@ -6,7 +6,15 @@ set file [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$out/6_f
 puts "case: reading $file"
 read_db $file
 
-# Move the loads of each gate's output onto its clock input, so that every flop is clocked ungated
+# Move the loads of each gate's output onto its clock input, so that every flop is clocked ungated. The flow
+# keeps the clock tree's buffers and nets from repair (dont_touch), which forbids reconnecting them, so this
+# copy in memory is released from it first.
+foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 0
+}
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue

@@ -17,11 +17,11 @@ Vendor ID 0x0000 as a configuration write, and another value needs a new run
 of the flow.
 
 Figures that depend on the implementation come from the release run, which
-is the ``make signoff`` run of release 1.0 (commit ``7ee667b``) whose final
-database the hand-off views are written from. Figures fixed by the specification or the flow settings are
-cited to them. In the release run the block has 53,995
-standard cells after synthesis and 71,226 after routing, taps
-and fill aside, besides the twelve macros.
+is the clean ``make signoff`` run of release 1.1 (commit ``9824a90``) whose
+final database the hand-off views are written from. Figures fixed by the
+specification or the flow settings are cited to them. In the release run the
+block has 54,697 standard cells after synthesis and 75,013 after routing,
+taps and fill aside, besides the twelve macros.
 
 Outline and pins
 ----------------
@@ -144,13 +144,13 @@ and you budget it at chip level.
      - release run
    * - VDD
      - 2.4%
-     - 1.27%
+     - 1.49%
    * - VSS
      - 2.4%
-     - 1.24%
+     - 1.20%
 
-The worst drop in the release run is 8.9 mV, at a full-load
-power of 35.5 mW at TT. That power includes the
+The worst drop in the release run is 10.4 mV on VDD and 8.4 mV on VSS, at a
+full-load power of 34.7 mW at TT. That power includes the
 register files' estimate, so the drop is an estimate too.
 
 Clocks
@@ -166,7 +166,7 @@ The block's tree starts at each clock pin. The table gives the insertion
 delay from the clock's edge at the pin to the block's registers in the
 release run, under the Liberty models' conditions (ideal input transition, no
 derate). Earliest and latest are the models'
-``min_clock_tree_path`` and ``max_clock_tree_path``, and the mean is the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge, and the mean is the
 arrival that the port budgets count from.
 
 .. list-table::
@@ -178,20 +178,20 @@ arrival that the port budgets count from.
      - ``clk`` latest (ps)
      - ``aon_clk`` mean (ps)
    * - SS (0.63 V, 100 C)
-     - 372
-     - 412
-     - 500
-     - 95
+     - 437
+     - 480
+     - 532
+     - 96
    * - TT (0.70 V, 25 C)
-     - 271
-     - 298
-     - 350
-     - 67
+     - 307
+     - 332
+     - 364
+     - 66
    * - FF (0.77 V, 0 C)
-     - 210
-     - 231
-     - 280
-     - 51
+     - 228
+     - 247
+     - 272
+     - 49
 
 To balance the chip, drive each port's ``clk`` pin earlier than the crossbar's
 and link layer's registers by the mean insertion delay. The port budgets
@@ -404,7 +404,7 @@ out of the chains.
    * - 0 to 15
      - ``clk``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 581 to 582
+     - 582
    * - 16
      - ``aon_clk``
      - ``scan_in[16]``, ``scan_out[16]``
@@ -417,7 +417,7 @@ transparent. In functional use both are low.
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts once per
 flop, and a chain of odd length delivers the complement of what was shifted
-in. In the release run the inverting chains are 0 and 8.
+in. In the release run every chain has an even length, and none inverts.
 The flow writes the chain list, with each chain's clock, length and polarity,
 beside the final database, and the hand-off views do not include it.
 
@@ -442,20 +442,20 @@ scaled by access counts in the other workloads.
      - share of full load
      - limit
    * - full load
-     - 17.35
+     - 16.53
      - 16.5
      -
      -
    * - idle
-     - 0.475
+     - 0.458
      - 0.000
-     - 2.74% for standard cells
+     - 2.77% for standard cells
      - 15%
    * - partial load
-     - 8.11
+     - 5.22
      - 4.05
-     - 46.7% for standard cells, and
-       35.9% with register files (estimate)
+     - 31.6% for standard cells, and
+       28.1% with register files (estimate)
      - 40%
 
 Hand-off views
@@ -464,7 +464,8 @@ Hand-off views
 ``make handoff`` writes the views from the final database into
 ``build/flow/handoff/``, and ``make signoff`` makes them too. It also checks
 the views against each other and against flat timing of the block, and shows
-that the check fails on three spoiled copies.
+that the check fails on four spoiled copies: a renamed pin, a moved pin, a
+skewed arc and a model without its early arcs.
 
 .. list-table::
    :header-rows: 1

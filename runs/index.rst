@@ -164,3 +164,11 @@ Runs
      - 0
      - 0 (258 rules)
      - 75,012 cells, 21,136.3 um2 die
+   * - ``release-1.1.rst``, release 1.1 run, clean ``make signoff`` of ``9824a90``
+     - GDS, SIGNOFF PASS (exit 2 from the clock-gating bad-input case)
+     - +22.2
+     - 0
+     - +10.4 (SS), +14.7 (TT), +6.6 (FF)
+     - 0
+     - 0 (258 rules)
+     - 75,013 cells, 21,136.3 um2 die

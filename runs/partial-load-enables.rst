@@ -164,7 +164,8 @@ buffers in release 1.0.
 Release run
 -----------
 
-One ``make signoff`` of commit ``40e9902`` from a clean clone with an empty
+This was the first clean run of release 1.1; the run of the corrected
+commit is ``release-1.1.rst``. One ``make signoff`` of commit ``40e9902`` from a clean clone with an empty
 ``build/``, eight threads, nothing changed while it ran: 12:48 to 16:50 UTC,
 242 minutes, of which detailed routing took 116 (about twice as long as in
 an earlier run of the same commit on another machine of this kind, which a
@@ -444,10 +445,8 @@ register-file enable to 0 from the second edge of each core reset.
 Not checked
 ~~~~~~~~~~~
 
-- The release is not signed off: the corrected commit has not had its own
-  clean ``make signoff``, which takes about four hours on this machine.
+- This run is not the release: the corrected commit ``9824a90`` had its own
+  clean ``make signoff``, which gave SIGNOFF PASS (``release-1.1.rst``).
 - ``signoff run --release`` was not run on this database, since it fails.
-- The integration notes still carry release 1.0's figures; this run's
-  hand-off views passed their check but are not a release's.
 - Clock power is measured with zero-delay activity from one seed of each
   window, and the register files' clock pins have no power in their views.

@@ -12,47 +12,48 @@ macros.
 ![Routed layout](doc/images/routed.png)
 
 The picture is the final database of the release 1.1 run of commit
-`40e9902` (`runs/partial-load-enables.rst`): the payload macros in mirrored
+`9824a90` (`runs/release-1.1.rst`): the payload macros in mirrored
 pairs across the middle with bank 0 at the east end, the header macros flush
 with the east edge, crossbar pins on the north edge and link pins on the
 south edge.
 
 ## Status
 
-Release 1.0 (`7ee667b`) is the last release: SIGNOFF PASS, with one
-target missed, partial-load power. Release 1.1, which fixes that target at
-its cause, has **not landed**. Its clean run of commit `40e9902` met the
-power target (31.6% of full load for standard cells, 28.1% with the
-register files' estimate, against 40%) and every other target but one:
-`signoff` gave **SIGNOFF FAIL** on `electrical`, since one net of 104 sinks
-reached 0.3254 ns of slew at SS against 0.32 ns. Two own-check bad-input
-cases also broke on the new netlist. All three are corrected (`9c0715c`,
-`1439713`),
-but no clean `make signoff` of the corrected commit has been run, so the
-current design is **not signed off**. `signoff/pending` is empty: every
-target of the specification is meant to pass.
+Release 1.0 (`7ee667b`) is the last landed release: SIGNOFF PASS, with one
+target missed, partial-load power. Release 1.1 fixes that target at its
+cause. Its clean run of commit `9824a90` gave **SIGNOFF PASS** (28 checks),
+with every target of the specification met: partial-load power is 31.6% of
+full load for standard cells and 28.1% with the register files' estimate,
+against 40% (46.7% and 35.9% in release 1.0). `signoff/pending` is empty.
 
-## Release 1.1 (not landed)
+That run's `make signoff` ended with exit status 2, not from a check but
+from one own check's bad-input case, which stopped before its check: the
+clock-gating case could not reconnect the sized tree's `dont_touch`
+buffers. It is corrected in `6e1812d`, which changes no input of the flow.
+The release record asks for a clean run that ends with exit 0, so release
+1.1 is **not landed** until a clean `make signoff` of `6e1812d` does.
 
-One `make signoff` of commit `40e9902` from a clean clone with an empty
-`build/`, eight threads, nothing changed while it ran, took 242 minutes
-(12:48 to 16:50 UTC) and ended with exit status 2:
+## Release 1.1
 
-- sign-off: SIGNOFF FAIL, 27 checks passed, `electrical` failed on 18 pins
-  of one net (worst 5.4 ps over at SS; TT and FF within the limit);
+One `make signoff` of commit `9824a90` from a clean clone with an empty
+`build/`, eight threads, nothing changed while it ran, took 200 minutes
+(18:21 to 21:42 UTC; detailed routing 90 of them) and ended with exit
+status 2:
+
+- sign-off: SIGNOFF PASS, 28 checks passed;
 - own checks: every check passed, partial-load power and clock activity
-  among them, but the scan check's and the Vt check's bad-input cases
-  stopped before their check, on names that the new netlist no longer has;
+  among them, and every bad-input case failed its check as it must, except
+  the clock-gating case, which stopped on ODB-0370 before its check (in the
+  run of `40e9902` an earlier case in the same recipe had stopped first);
 - hand-off: views written, and their check and its four bad-input cases
   passed.
 
-The slew miss came from setup repair at global route, after that stage's
-design repair: a design repair now follows the setup and the hold repair
-there (`1439713`). Run from that run's clock-tree database through global
-routing, it buffered that net alone, and the global route's setup, hold and
-skew were those of the run; detailed routing has not been run with it. The run record is `runs/partial-load-enables.rst`.
-`runs/signoff.csv` still holds release 1.0's figures, since 1.1 has not
-been released.
+Run on that run's final database, the corrected case (`6e1812d`) bypasses
+955 clock gates and the measurement fails at 0.00%, as it must.
+`runs/signoff.csv` holds that run's figures. The run record is
+`runs/release-1.1.rst`; the change, its measurements and the first clean
+run (`40e9902`, which failed sign-off on one net's slew) are in
+`runs/partial-load-enables.rst`.
 
 CI, as a new user runs it (`.ci/run` on a clean clone of `9c0715c`, empty
 `build/` and `HOME`), took 16 minutes and exited 0: the function checks, the flow to placement
@@ -103,21 +104,21 @@ at most 21,136.4 um2).
 
 ## Targets and results
 
-The figures come from the release 1.1 run, commit `40e9902`, which failed
-sign-off on slew (see Status), unless the row says otherwise. Release 1.0's
-figures are beside them in `runs/partial-load-enables.rst`.
+The figures come from the release 1.1 run, commit `9824a90` (SIGNOFF PASS),
+unless the row says otherwise. Release 1.0's figures are beside them in
+`runs/release-1.1.rst`.
 
 | target | limit | result | source |
 | --- | --- | --- | --- |
-| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +16.7 ps at SS, +272.5 ps TT, +356.6 ps FF in functional mode; +202.8 ps at SS in shift mode | sign-off `slack` |
-| hold, extracted | 0 ps at SS, TT and FF | +7.1 ps SS, +12.0 ps TT, +5.2 ps FF, both modes | sign-off `slack` |
-| skew over every `clk` sink | 80 ps at each corner | 71.3 ps SS, 43.1 ps TT, 34.4 ps FF | `make measure_skew` |
-| clock slew | Liberty's and the specification's limits | 49.5 ps at TT (limit 60), no pin over | sign-off `clocks` |
-| port skew | 62.5 ps | 27.5 ps SS | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **miss**: 18 pins of one net over the 0.32 ns slew limit at SS, worst 0.3254 ns (0.3187 ns at FF, 0.3103 ns at TT); capacitance within limits; fanout has no limit | sign-off `electrical` |
-| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 54,697 synthesized; 75,012 routed with taps and fill aside (13,080 hold buffers, 649 clock delay buffers) | sign-off `size`, final netlist |
+| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +22.2 ps at SS, +270.4 ps TT, +353.0 ps FF in functional mode; +222.1 ps at SS in shift mode | sign-off `slack` |
+| hold, extracted | 0 ps at SS, TT and FF | +10.4 ps SS, +14.7 ps TT, +6.6 ps FF, both modes | sign-off `slack` |
+| skew over every `clk` sink | 80 ps at each corner | 68.6 ps SS, 41.3 ps TT, 33.9 ps FF | `make measure_skew` |
+| clock slew | Liberty's and the specification's limits | 49.1 ps at TT (limit 60), no pin over | sign-off `clocks` |
+| port skew | 62.5 ps | 26.4 ps SS | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over: worst slew 0.302 ns at SS (0.268 ns TT, 0.265 ns FF) against 0.32 ns; worst capacitance 14.9 fF against 23.04 fF; fanout has no limit | sign-off `electrical` |
+| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 54,697 synthesized; 75,013 routed with taps and fill aside (13,080 hold buffers, 649 clock delay buffers) | sign-off `size`, final netlist |
 | outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 53.2% at floorplan, 66.1% final | `make measure_utilization`, sign-off `goals` |
-| Vt mix | SLVT at most 32% of standard cells | 6.39% | `make measure_vt_mix` |
+| Vt mix | SLVT at most 32% of standard cells | 6.40% | `make measure_vt_mix` |
 | clock gating | at least 92% of flops behind a gate | 99.12% | `make measure_clock_gating` |
 | routing, DRC, LVS | no violation, signals on M2 to M7 | 0 router violations; `routing`, `drc` (258 rules) and `lvs` pass | sign-off |
 | throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, sign-off `bench` |
@@ -128,8 +129,8 @@ figures are beside them in `runs/partial-load-enables.rst`.
 | equivalence | final netlist equal to synthesized and to the RTL | `equiv` proved; `rtl` proved every output, clock, reset and macro input and 8,857 of 9,431 register next states, with 0 differences in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 | scan shift | 17 chains, none broken | 17 of 17 on the final netlist, none inverting (16 of 582 flops, one of 40) | `make check_scan_chains` |
 | no SRAM access when idle | none in `test=idle` | none on any of the 12 macros | `make idle_sram_access` |
-| idle power | at most 15% of full-load standard-cell power | 2.77% (0.457 of 16.53 mW) | `make power_ratios` |
-| partial-load power | at most 40% of full load | 31.59% for standard cells (5.22 of 16.53 mW); 28.09% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
+| idle power | at most 15% of full-load standard-cell power | 2.77% (0.458 of 16.53 mW) | `make power_ratios` |
+| partial-load power | at most 40% of full load | 31.60% for standard cells (5.22 of 16.53 mW); 28.09% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
 | four-state reset | no control output unknown after reset | none unknown on the final netlist | `make four_state_reset` |
 | IR drop | 2.4% at the workload's power | 1.49% on VDD (10.4 mV), 1.20% on VSS (8.4 mV), at 34.7 mW with the register files' estimate | sign-off `ir` |
 
@@ -139,7 +140,7 @@ figures are beside them in `runs/partial-load-enables.rst`.
 The maps show the worst static drop at M1 in each square micron, blue for
 none and red for the worst (10.4 mV on VDD and 8.4 mV on VSS), with the
 macros in grey. They are drawn by `flow/ir_map.py` from sign-off's voltage
-tables of the release 1.1 run of `40e9902`. `make ir_split` splits the worst
+tables of the release 1.1 run of `9824a90`. `make ir_split` splits the worst
 point's drop by layer (`runs/closure-signoff.rst`, on release 1.0).
 
 ## Hand-off views
@@ -170,20 +171,17 @@ with the pipeline model's gate check (`doc/model_check.rst`), the RTL with
 the root-gate enables of release 1.1, the testbench with its reference model
 (locked since `62471be`), the unit tests outside it, the flow from RTL to
 GDS, the hand-off views with early and late timing models and their check,
-the integration notes (`doc/integration.rst`, on release 1.0's figures), and
-the own checks, each with a case in `tests/cases` that must fail. Partial-load
-power meets its target in the release 1.1 run (31.6% against 40%, from
-46.7% in release 1.0), so it has left the pending list.
+the integration notes (`doc/integration.rst`, on the `9824a90` run's
+figures), and the own checks, each with a case in `tests/cases` that must
+fail. Partial-load power meets its target (31.6% against 40%, from 46.7% in
+release 1.0), and the `9824a90` run gave SIGNOFF PASS.
 
 Open:
 
-- Release 1.1 itself: a clean `make signoff` of a commit at or after
-  `1439713`, which must give SIGNOFF PASS with the slew repair, and exit 0
-  with the two corrected cases. On this machine such a run takes about four
-  hours.
-- From it, `runs/signoff.csv`, the hand-off views' figures in
-  `doc/integration.rst` (insertion delays, IR, power, cell counts and scan
-  chain lengths, now release 1.0's), and `signoff run --release`.
+- Release 1.1 itself: a clean `make signoff` of `6e1812d`, which must give
+  SIGNOFF PASS again and end with exit 0. On this machine such a run takes
+  about three and a half hours.
+- `signoff run --release` on that run's database.
 
 ## Known weaknesses
 
@@ -198,8 +196,9 @@ Open:
 - The pipeline model keeps per-entry ready bits, not the RTL's per-queue ready terms, its 4- and 5-entry runs use VC 0 only, and it has no WRR order registers, so their settling behind a closed scheduler gate is argued, and covered by the lock-step gating test, not model-checked (`doc/model_check.rst`).
 - The row census of the entry table runs in `make bench` only, not in sign-off's bench, coverage, mutants or gate-level runs.
 - A burst of activity shorter than one `aon_clk` cycle may not lower `pm_idle` (`doc/interface.rst`, Idle and sleep).
-- A scan chain of odd length inverts, since the scan flop's only output is inverted: chains 0 and 8 did in release 1.0, none does in the release 1.1 run (16 chains of 582 flops, one of 40). The shift check accepts each chain's polarity, and the flow writes it beside the final database.
-- No flow stage reads slew on the extracted wires: the slew miss of the release 1.1 run was first seen by sign-off. The design repair added after the repairs at global route has been run from that run's clock-tree database through global routing only, not through detailed routing and extraction.
+- A scan chain of odd length inverts, since the scan flop's only output is inverted: chains 0 and 8 did in release 1.0, none does in the release 1.1 runs (16 chains of 582 flops, one of 40). The shift check accepts each chain's polarity, and the flow writes it beside the final database.
+- No flow stage reads slew on the extracted wires, and the route stage's report after detailed routing repeats the global route's estimates: a slew miss is first seen by sign-off. The design repair after the repairs at global route left 0.302 ns at SS in the `9824a90` run, 18 ps under the limit.
+- The routed ECO adds no cells, so its hold fix left 9 endpoints under its own margin in the `9824a90` run (sign-off's hold is +6.6 ps at FF).
 - Clock power is measured with zero-delay activity from one seed of each window, and the register files' own clock-pin power is not in any figure, since their Liberty carries no power tables.
 
 ## Using it

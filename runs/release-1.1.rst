@@ -31,6 +31,10 @@ copy in memory; run on this run's final database it bypasses 955 clock
 gates, and the measurement fails at 0.00% of flops behind a gate, as it must.
 No input of the flow changed.
 
+``signoff run --release -j 6`` on this run's database, with the
+``runs/signoff.csv`` that it recorded, gave SIGNOFF PASS with 29 checks
+passed, the record among them (42 minutes).
+
 .. image:: release-1.1-routed.png
    :alt: final database of the release 1.1 run
 

@@ -50,7 +50,9 @@ status 2:
 
 Run on that run's final database, the corrected case (`6e1812d`) bypasses
 955 clock gates and the measurement fails at 0.00%, as it must.
-`runs/signoff.csv` holds that run's figures. The run record is
+`runs/signoff.csv` holds that run's figures, and `signoff run --release`
+on that run's database, with that file, gave SIGNOFF PASS with 29 checks
+passed, the record among them (21:44 to 22:27 UTC, six threads). The run record is
 `runs/release-1.1.rst`; the change, its measurements and the first clean
 run (`40e9902`, which failed sign-off on one net's slew) are in
 `runs/partial-load-enables.rst`.
@@ -181,7 +183,6 @@ Open:
 - Release 1.1 itself: a clean `make signoff` of `6e1812d`, which must give
   SIGNOFF PASS again and end with exit 0. On this machine such a run takes
   about three and a half hours.
-- `signoff run --release` on that run's database.
 
 ## Known weaknesses
 

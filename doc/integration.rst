@@ -17,8 +17,9 @@ Vendor ID 0x0000 as a configuration write, and another value needs a new run
 of the flow.
 
 Figures that depend on the implementation come from the release run, which
-is the clean ``make signoff`` run of release 1.1 (commit ``9824a90``) whose
-final database the hand-off views are written from. Figures fixed by the
+is the clean ``make signoff`` run of release 1.1 (commit ``6e1812d``; its
+final database is byte for byte that of the earlier clean run of
+``9824a90``) whose final database the hand-off views are written from. Figures fixed by the
 specification or the flow settings are cited to them. In the release run the
 block has 54,697 standard cells after synthesis and 75,013 after routing,
 taps and fill aside, besides the twelve macros.

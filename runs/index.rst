@@ -172,3 +172,11 @@ Runs
      - 0
      - 0 (258 rules)
      - 75,013 cells, 21,136.3 um2 die
+   * - ``release-1.1.rst``, release run, clean ``make signoff`` of ``6e1812d``
+     - GDS, SIGNOFF PASS, exit 0 (final database equal to ``9824a90``'s)
+     - +22.2
+     - 0
+     - +10.4 (SS), +14.7 (TT), +6.6 (FF)
+     - 0
+     - 0 (258 rules)
+     - 75,013 cells, 21,136.3 um2 die

@@ -4,7 +4,21 @@ Release 1.1 run
 The change, its measurements and the first clean run of release 1.1 (commit
 ``40e9902``, which failed sign-off on one net's slew) are in
 ``partial-load-enables.rst``. This record is the clean run of the corrected
-commit, ``9824a90``, with the slew repair after the repairs at global route.
+commit, ``9824a90``, with the slew repair after the repairs at global route,
+and the release run of ``6e1812d`` that repeated it.
+
+Release run of 6e1812d
+----------------------
+
+One ``make signoff`` of commit ``6e1812d`` from a clean clone with an empty
+``build/``, eight threads, nothing changed while it ran: 21:44:06 to
+01:01:29 UTC, 197 minutes, exit status 0. Sign-off gave SIGNOFF PASS with 28
+checks passed, every own check passed and every bad-input case failed its
+check as it must (the corrected clock-gating case among them), and the
+hand-off check passed with its four cases. Its ``6_final.odb`` and
+``6_final.v`` have the same checksums as those of the ``9824a90`` run, and
+it recorded the same ``runs/signoff.csv`` and the same ``make power_ratios``
+report, so every figure below holds for the release.
 
 The run
 -------

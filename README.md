@@ -11,48 +11,43 @@ macros.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final database of the release 1.1 run of commit
-`9824a90` (`runs/release-1.1.rst`): the payload macros in mirrored
+The picture is the final database of the release 1.1 runs of commits
+`9824a90` and `6e1812d`, which are the same (`runs/release-1.1.rst`): the payload macros in mirrored
 pairs across the middle with bank 0 at the east end, the header macros flush
 with the east edge, crossbar pins on the north edge and link pins on the
 south edge.
 
 ## Status
 
-Release 1.0 (`7ee667b`) is the last landed release: SIGNOFF PASS, with one
-target missed, partial-load power. Release 1.1 fixes that target at its
-cause. Its clean run of commit `9824a90` gave **SIGNOFF PASS** (28 checks),
-with every target of the specification met: partial-load power is 31.6% of
-full load for standard cells and 28.1% with the register files' estimate,
-against 40% (46.7% and 35.9% in release 1.0). `signoff/pending` is empty.
-
-That run's `make signoff` ended with exit status 2, not from a check but
-from one own check's bad-input case, which stopped before its check: the
-clock-gating case could not reconnect the sized tree's `dont_touch`
-buffers. It is corrected in `6e1812d`, which changes no input of the flow.
-The release record asks for a clean run that ends with exit 0, so release
-1.1 is **not landed** until a clean `make signoff` of `6e1812d` does.
+Release 1.1 is commit `6e1812d`: **SIGNOFF PASS**, with every target of the
+specification met, and its clean `make signoff` ended with exit 0.
+Partial-load power, the target that release 1.0 (`7ee667b`) missed, is now
+31.6% of full load for standard cells and 28.1% with the register files'
+estimate, against 40% (46.7% and 35.9% in release 1.0), from root clock
+gates that open only when their branch has work. `signoff/pending` is
+empty. Commits after `6e1812d` change documents only.
 
 ## Release 1.1
 
-One `make signoff` of commit `9824a90` from a clean clone with an empty
-`build/`, eight threads, nothing changed while it ran, took 200 minutes
-(18:21 to 21:42 UTC; detailed routing 90 of them) and ended with exit
-status 2:
+Release 1.1 is commit `6e1812d`. One `make signoff` of it from a clean
+clone with an empty `build/`, eight threads, nothing changed while it ran,
+took 197 minutes (21:44 to 01:01 UTC) and ended with exit status 0:
 
 - sign-off: SIGNOFF PASS, 28 checks passed;
 - own checks: every check passed, partial-load power and clock activity
-  among them, and every bad-input case failed its check as it must, except
-  the clock-gating case, which stopped on ODB-0370 before its check (in the
-  run of `40e9902` an earlier case in the same recipe had stopped first);
+  among them, and every bad-input case failed its check as it must;
 - hand-off: views written, and their check and its four bad-input cases
   passed.
 
-Run on that run's final database, the corrected case (`6e1812d`) bypasses
-955 clock gates and the measurement fails at 0.00%, as it must.
-`runs/signoff.csv` holds that run's figures, and `signoff run --release`
-on that run's database, with that file, gave SIGNOFF PASS with 29 checks
-passed, the record among them (21:44 to 22:27 UTC, six threads). The run record is
+Its final database and netlist are byte for byte those of the clean run of
+`9824a90` before it (18:21 to 21:42 UTC, 200 minutes), which also gave
+SIGNOFF PASS but ended with exit status 2: the clock-gating bad-input case
+stopped on ODB-0370 before its check, since it could not reconnect the
+sized tree's `dont_touch` buffers. `6e1812d` corrects that case and records
+`runs/signoff.csv` from that run, and changes no input of the flow; the
+release run recorded the same figures. `signoff run --release` on the
+`9824a90` database, with that file, gave SIGNOFF PASS with 29 checks passed,
+the record among them (21:44 to 22:27 UTC, six threads). The run record is
 `runs/release-1.1.rst`; the change, its measurements and the first clean
 run (`40e9902`, which failed sign-off on one net's slew) are in
 `runs/partial-load-enables.rst`.
@@ -106,8 +101,9 @@ at most 21,136.4 um2).
 
 ## Targets and results
 
-The figures come from the release 1.1 run, commit `9824a90` (SIGNOFF PASS),
-unless the row says otherwise. Release 1.0's figures are beside them in
+The figures come from the release 1.1 run of `6e1812d`, whose final
+database equals that of `9824a90` (both SIGNOFF PASS), unless the row says
+otherwise. Release 1.0's figures are beside them in
 `runs/release-1.1.rst`.
 
 | target | limit | result | source |
@@ -142,7 +138,8 @@ unless the row says otherwise. Release 1.0's figures are beside them in
 The maps show the worst static drop at M1 in each square micron, blue for
 none and red for the worst (10.4 mV on VDD and 8.4 mV on VSS), with the
 macros in grey. They are drawn by `flow/ir_map.py` from sign-off's voltage
-tables of the release 1.1 run of `9824a90`. `make ir_split` splits the worst
+tables of the release 1.1 run of `9824a90`, whose database the release run
+of `6e1812d` repeated byte for byte. `make ir_split` splits the worst
 point's drop by layer (`runs/closure-signoff.rst`, on release 1.0).
 
 ## Hand-off views
@@ -175,14 +172,12 @@ the root-gate enables of release 1.1, the testbench with its reference model
 GDS, the hand-off views with early and late timing models and their check,
 the integration notes (`doc/integration.rst`, on the `9824a90` run's
 figures), and the own checks, each with a case in `tests/cases` that must
-fail. Partial-load power meets its target (31.6% against 40%, from 46.7% in
-release 1.0), and the `9824a90` run gave SIGNOFF PASS.
+fail. Release 1.1 (`6e1812d`) is signed off: SIGNOFF PASS, exit 0, with
+partial-load power at 31.6% against 40% (46.7% in release 1.0).
 
-Open:
-
-- Release 1.1 itself: a clean `make signoff` of `6e1812d`, which must give
-  SIGNOFF PASS again and end with exit 0. On this machine such a run takes
-  about three and a half hours.
+Open: no target of the specification, and nothing on the pending list. The
+known weaknesses below stand, the hold-buffer count and the routed ECO that
+adds no cells first among them.
 
 ## Known weaknesses
 

@@ -13,6 +13,7 @@ module egq_aon (
 
   output reg        sleep_req,
   input             sleep_ready,
+  input             sleep_clear,
   input             core_idle,
 
   input      [15:0] idle_threshold,
@@ -23,6 +24,7 @@ module egq_aon (
   // Bring the core's status and request into aon_clk
   wire idle_sync;
   wire ready_sync;
+  wire clear_sync;
   wire request_sync;
 
   egq_sync idle_flops (
@@ -39,6 +41,13 @@ module egq_aon (
     .q     (ready_sync)
   );
 
+  egq_sync clear_flops (
+    .clk   (aon_clk),
+    .rst_n (aon_rst_n),
+    .d     (sleep_clear),
+    .q     (clear_sync)
+  );
+
   egq_sync request_flops (
     .clk   (aon_clk),
     .rst_n (aon_rst_n),
@@ -46,12 +55,17 @@ module egq_aon (
     .q     (request_sync)
   );
 
-  // Register the power manager's request
+  // Pass the power manager's request to the core in a four-phase handshake with sleep_clear.
+  // Raise it only once the core shows no sleep sequence under way, so that sleep_ready can only
+  // answer the request now standing; lower it only once the core has taken it, so that the core
+  // always sees it fall and reopens. clear_sync is low after a reset until the core's value arrives.
   always @(posedge aon_clk) begin
     if (!aon_rst_n) begin
       sleep_req <= 1'b0;
+    end else if (sleep_req) begin
+      sleep_req <= pm_sleep_req | clear_sync;
     end else begin
-      sleep_req <= pm_sleep_req;
+      sleep_req <= pm_sleep_req & clear_sync;
     end
   end
 

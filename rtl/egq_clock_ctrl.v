@@ -2,10 +2,7 @@
 
 module egq_clock_ctrl (
   input        clk,
-  // The sleep-request synchronizer takes this reset asynchronously, the other flops synchronously
-  /* verilator lint_off SYNCASYNCNET */
   input        rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input        scan_en,
 
   input        xbar_valid,
@@ -38,6 +35,7 @@ module egq_clock_ctrl (
   output reg   sleep_hold,
   output reg   fc_hold,
   output reg   sleep_ready,
+  output reg   sleep_clear,
   output reg   core_idle
 );
 
@@ -90,26 +88,29 @@ module egq_clock_ctrl (
   end
 
   // Synchronize the sleep request
+  // The core reset leaves these flops alone, so that a request standing through a reset keeps the port closed.
   wire sleep_sync;
 
   egq_sync sleep_sync_flops (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (sleep_req),
     .q     (sleep_sync)
   );
 
   // Step through hold, drain, flow-control hold and sleep, and reopen when the request falls
+  // A reset with the request standing keeps the port closed, and asleep if it was. A reset without it reopens the
+  // port. sleep_ready keeps its value through the reset and falls at the end of the opening, so that pm_sleep_ack
+  // never falls ahead of fc_ready.
   reg       opening;
   reg [1:0] settle;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      opening <= 1'b1;
+      opening <= ~sleep_sync;
       settle <= 2'd3;
-      sleep_hold <= 1'b0;
-      fc_hold <= 1'b0;
-      sleep_ready <= 1'b0;
+      sleep_hold <= sleep_sync;
+      fc_hold <= sleep_sync;
     end else if (opening) begin
       if (settle == 2'd0) begin
         opening <= 1'b0;
@@ -139,6 +140,13 @@ module egq_clock_ctrl (
         sleep_ready <= 1'b1;
       end
     end
+  end
+
+  // Show the always-on side that no sleep sequence is under way
+  // It falls one edge after sleep_hold rises, and rises one edge after sleep_ready falls, so that the
+  // always-on side never sees it high with sleep_ready high.
+  always @(posedge clk) begin
+    sleep_clear <= ~(sleep_hold | sleep_ready);
   end
 
   // Keep every root open in reset, for a few cycles after it, and while the holds change

@@ -96,6 +96,7 @@ module hazelwood_egq #(
   wire sleep_hold;
   wire fc_hold;
   wire sleep_ready;
+  wire sleep_clear;
   wire core_idle;
 
   // Keep the input stage on the trunk, so that the first line after idle is captured
@@ -540,6 +541,7 @@ module hazelwood_egq #(
     .sleep_hold   (sleep_hold),
     .fc_hold      (fc_hold),
     .sleep_ready  (sleep_ready),
+    .sleep_clear  (sleep_clear),
     .core_idle    (core_idle)
   );
 
@@ -572,6 +574,7 @@ module hazelwood_egq #(
     .pm_idle        (pm_idle),
     .sleep_req      (sleep_req),
     .sleep_ready    (sleep_ready),
+    .sleep_clear    (sleep_clear),
     .core_idle      (core_idle),
     .idle_threshold (idle_threshold),
     .threshold_req  (threshold_req),

@@ -38,8 +38,8 @@ reason = "scan chains are stitched after placement; scan outputs are tied low in
 # clock-domain crossings between clk and aon_clk, each through a two-flop egq_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["aon.sleep_req", "aon.threshold_ack", "clock_ctrl.core_idle", "clock_ctrl.sleep_ready", "config_regs.threshold_req"]
-reason = "sleep request and threshold acknowledge into the core; idle status, sleep readiness and threshold request into the always-on side"
+from = ["aon.sleep_req", "aon.threshold_ack", "clock_ctrl.core_idle", "clock_ctrl.sleep_ready", "clock_ctrl.sleep_clear", "config_regs.threshold_req"]
+reason = "sleep request and threshold acknowledge into the core; idle status, sleep readiness, sleep-sequence clear and threshold request into the always-on side"
 
 # the idle threshold is held in the core while the always-on side takes it
 [[crossing]]

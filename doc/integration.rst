@@ -263,24 +263,28 @@ reset simulation verifies (*Four-state reset simulation*, section Sequence):
    least four rising edges of ``aon_clk`` (28 ``clk`` cycles).
 3. Release ``aon_rst_n``, then ``rst_n``.
 4. Wait for ``xbar_ready``, ``xbar_accept`` and ``fc_ready``, which rise
-   within four cycles after ``rst_n`` rises. A transfer in their first cycle
-   high is taken.
+   within four cycles after ``rst_n`` rises while ``pm_sleep_req`` is low. A
+   transfer in their first cycle high is taken.
 
 From the moment ``rst_n`` falls, ``xbar_ready``, ``xbar_accept``,
 ``link_valid`` and ``fc_ready`` are low, so a TLP partly received or sent is
 cut. A core reset is also a reset of the link layer's transmit flow control.
 The link layer must nullify a TLP that the reset cut, run flow-control
-initialization again and send its first updates once ``fc_ready`` is high,
-and the crossbar must drop a TLP that the reset cut. The always-on side keeps
-running through a core reset and sees the port busy, so ``pm_idle`` falls.
+initialization again and send its first updates once ``fc_ready`` is high, and
+the crossbar must drop a TLP that the reset cut. The always-on side keeps
+running through a core reset and sees the port busy, so ``pm_idle`` falls. A
+core reset while ``pm_sleep_req`` is high keeps ``xbar_accept`` and
+``fc_ready`` low until the request falls, and keeps ``pm_sleep_ack`` high if
+it was (interface specification, section Resets).
 
 An always-on reset alone clears the idle count and the sleep handshake, holds
-``pm_idle`` and ``pm_sleep_ack`` low, and leaves the core running. The
-always-on side then takes the idle threshold from the core at a fixed edge,
-unless a core reset or a threshold write falls between 16 ``aon_clk`` cycles
-before ``aon_rst_n`` falls and that edge. With both resets asserted together
-the edge is not fixed to the cycle, and ``pm_idle`` is judged against the
-reset value of 64 until the threshold is taken.
+``pm_idle`` and ``pm_sleep_ack`` low, and reopens the core. A sleep request
+that stands when it ends is acknowledged only after the core has reopened, so
+``clk`` must run. The always-on side then takes the idle threshold from the
+core at a fixed edge, unless a core reset or a threshold write falls between
+16 ``aon_clk`` cycles before ``aon_rst_n`` falls and that edge. With both
+resets asserted together the edge is not fixed to the cycle, and ``pm_idle``
+is judged against the reset value of 64 until the threshold is taken.
 
 Crossbar
 --------
@@ -362,14 +366,16 @@ Sleep and idle
 --------------
 
 The power manager talks to the port on ``pm_*`` in the ``aon_clk`` domain.
-``pm_sleep_req`` passes through a two-flop synchronizer inside the block. The
-handshake and the idle timer run on ``aon_clk``, so ``aon_clk`` must run
-whenever you expect ``pm_idle`` or ``pm_sleep_ack`` to change. The handshake
-is four-phase (interface specification, section Idle and sleep):
+Drive ``pm_sleep_req`` from ``aon_clk``. The block registers it on ``aon_clk``
+and takes it into ``clk`` through a two-flop synchronizer. The handshake and
+the idle timer run on ``aon_clk``, so ``aon_clk`` must run whenever you expect
+``pm_idle`` or ``pm_sleep_ack`` to change. The handshake is four-phase
+(interface specification, section Idle and sleep):
 
 1. The power manager raises ``pm_sleep_req``.
 2. The port clears ``xbar_accept``, finishes every admitted TLP on the link as
-   credits allow, lowers ``fc_ready`` and turns its clock gates off.
+   credits allow and waits until the core is idle, then lowers ``fc_ready``
+   and turns its clock gates off.
 3. The port raises ``pm_sleep_ack``, and the power manager may then stop
    ``clk``.
 4. To wake the port, the power manager restarts ``clk`` and lowers
@@ -379,8 +385,10 @@ is four-phase (interface specification, section Idle and sleep):
 ``pm_sleep_req`` must stay high until ``pm_sleep_ack`` is high or the power
 manager gives up, and must not rise again before ``pm_sleep_ack`` has fallen.
 If it falls before ``pm_sleep_ack`` rises, the port reopens and never raises
-``pm_sleep_ack``. A TLP that cannot get credits keeps the port awake, so your
-power manager needs a time-out after which it gives up.
+``pm_sleep_ack``. A TLP that cannot get credits keeps the port awake. So does
+a header line that the crossbar holds, since the core counts every line
+offered on ``xbar_*``, taken or not, as activity. Your power manager needs a
+time-out after which it gives up.
 
 ``pm_idle`` rises when the core has been idle for ``IDLE_THRESHOLD``
 ``aon_clk`` cycles (64 after reset, set by a configuration write). It is

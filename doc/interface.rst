@@ -226,7 +226,8 @@ Malformed and mis-framed TLPs
 
 A TLP whose header line shows it to be bad is dropped whole: all its lines
 are taken and discarded, it never reaches a queue, and ``err_malformed``
-pulses once. A header line is bad when ``xbar_type`` is 3, or when Fmt[1] is
+pulses once. A header line ends the discard and is judged as a new header
+line. A header line is bad when ``xbar_type`` is 3, or when Fmt[1] is
 set and the Length exceeds 128 DW (512 bytes, Length 0 included).
 
 A TLP that is good by its header but whose ``xbar_eop`` comes early or late
@@ -240,7 +241,8 @@ link. It is sent with exactly the lines that its payload length gives, with
 - A header line arriving while a TLP still owes lines ends the open TLP early
   in the same way, and is then judged as a new header line.
 - Late end: the last line owed has no ``xbar_eop``. The following lines, up to
-  and including the next ``xbar_eop``, are taken and discarded.
+  and including the next ``xbar_eop``, are taken and discarded. A header line
+  ends the discard and is judged as a new header line.
 - A payload line with no open TLP is taken, discarded and reported on
   ``err_malformed``.
 
@@ -254,6 +256,8 @@ pool of ``HEADER_ENTRIES - 12`` entries and 32 lines. An admitted TLP holds
 one entry and ``ceil(P / 64)`` lines, counted from the cycle after its header
 line transfers until its last line has been read for the link. A queue's first entry
 and first eight lines come from its reservation, and the rest from the pool.
+A queue that holds e entries and l lines uses max(0, e - 1) entries and
+max(0, l - 8) lines of the pool.
 
 ``xbar_accept`` is registered, so it is decided a cycle before the header
 that it admits, while another header may be transferring. The port raises
@@ -350,7 +354,9 @@ that the VC sent last. Fairness is not checked by the testbench beyond this:
 every queue that is a candidate in every cycle issues within 96 issues,
 provided its VC has a slot in the table. A VC without a slot is never picked,
 so its TLPs stay queued (and the port never reaches idle) until a
-configuration write gives it one.
+configuration write, sent on a VC that has a slot, gives it one. After a core
+reset the pointer is at slot 0, and every VC counts completion as the type it
+sent last.
 
 The port issues into a four-entry queue ahead of the read pipeline, and
 stops issuing while that queue is full. A TLP that has issued holds its
@@ -400,7 +406,8 @@ parameter (set at integration, 0x0000 by default), and is one line long. The por
 queue or the link. Every other message, vendor-defined or not, is ordinary
 posted traffic. A configuration message without ``xbar_eop`` on its header
 line is still applied, and its later lines up to ``xbar_eop`` are discarded
-with a pulse of ``err_malformed``.
+with a pulse of ``err_malformed``. A header line ends the discard and is judged
+as a new header line.
 
 DW3 carries the register write: the address is DW3 bits 31:24 (header byte
 12) and the data DW3 bits 23:0 (bytes 13 to 15, byte 13 most significant).
@@ -421,7 +428,8 @@ Writes to other addresses are ignored.
    * - 0x04
      - ``IDLE_THRESHOLD``
      - 64
-     - data bits 15:0: ``aon_clk`` cycles of idle before ``pm_idle`` rises
+     - data bits 15:0: ``aon_clk`` cycles of idle before ``pm_idle`` rises.
+       0 acts as 1.
    * - 0x05
      - ``ECC_INJECT``
      - disarmed
@@ -475,7 +483,7 @@ Idle and sleep
 --------------
 
 The core is *idle* when it holds no TLP and has none in flight: no entry
-held, nothing issued and unsent, no header line in the input stage,
+held, nothing issued and unsent, no line offered on ``xbar_*``, taken or not,
 ``link_valid`` low, and no credit update or refund being applied. The always-on side counts ``aon_clk`` cycles during which
 the synchronized idle status has been high, and raises ``pm_idle`` when the
 count reaches ``IDLE_THRESHOLD``. ``pm_idle`` falls within four ``aon_clk``
@@ -490,8 +498,9 @@ The sleep handshake is four-phase:
 
 1. The power manager raises ``pm_sleep_req``.
 2. The port clears ``xbar_accept``, finishes every admitted TLP (receiving its
-   remaining lines and sending it on the link as credits allow), then lowers
-   ``fc_ready`` and turns its clock gates off.
+   remaining lines and sending it on the link as credits allow) and waits
+   until the core is idle, then lowers ``fc_ready`` and turns its clock gates
+   off.
 3. The port raises ``pm_sleep_ack``. The power manager may then stop ``clk``.
 4. To wake, the manager restarts ``clk`` and lowers ``pm_sleep_req``. The
    port raises ``fc_ready`` and ``xbar_accept`` as its rules allow, and then
@@ -499,9 +508,10 @@ The sleep handshake is four-phase:
 
 If ``pm_sleep_req`` falls before ``pm_sleep_ack`` rises, the port reopens and
 never raises ``pm_sleep_ack``. A TLP that cannot get credits keeps the port
-awake, so sleep waits for the link partner. ``pm_sleep_req`` must stay high
-until ``pm_sleep_ack`` is high or the manager gives up, and must not rise
-again before ``pm_sleep_ack`` has fallen.
+awake, so sleep waits for the link partner. So does a header line that the
+crossbar holds. ``pm_sleep_req`` must stay high until ``pm_sleep_ack`` is high
+or the manager gives up, and must not rise again before ``pm_sleep_ack`` has
+fallen.
 
 Resets
 ------
@@ -517,17 +527,31 @@ are low, so a TLP partly received or sent is cut. A core reset is also a
 reset of the link layer's transmit flow control: the link layer nullifies a
 TLP that the reset cut, runs flow-control initialization again and sends
 its first updates once ``fc_ready`` is high. The crossbar likewise drops a TLP
-that the reset cut. ``xbar_ready``, ``xbar_accept`` and ``fc_ready`` rise
-within four cycles after ``rst_n`` rises, and a transfer in the first cycle
-that they are high is taken. The always-on side keeps running and sees the
-port busy during the reset, so ``pm_idle`` falls, and it receives the reset
-value of ``IDLE_THRESHOLD`` again.
+that the reset cut. ``xbar_ready`` rises within four cycles after ``rst_n``
+rises, and so do ``xbar_accept`` and ``fc_ready`` unless a sleep request
+stands. A transfer in the first cycle that they are high is taken. The
+always-on side keeps running and sees the port busy during the reset, so
+``pm_idle`` falls, and it receives the reset value of ``IDLE_THRESHOLD``
+again. A core reset shorter than one ``aon_clk`` cycle may leave ``pm_idle``
+high, and the always-on side uses its old threshold until the reset value
+reaches it, within 16 ``aon_clk`` cycles.
+
+A core reset while ``pm_sleep_req`` is high keeps the port closed, whether the
+request rose before the reset or during it. ``xbar_accept`` and ``fc_ready``
+are then low from the moment ``rst_n`` falls until ``pm_sleep_req`` falls.
+``pm_sleep_ack`` stays high through the reset if it was high, and otherwise
+rises once the core is idle after the reset. It falls only after the request
+falls, as in step 4 of the handshake. A request that rises less than two
+``aon_clk`` cycles before ``rst_n`` rises may be handled as one raised after
+the reset.
 
 Always-on reset (``aon_rst_n`` low) clears the idle count and the handshake,
 and sets the idle threshold of the always-on side to 64, the reset value of
 ``IDLE_THRESHOLD``. ``pm_idle`` and ``pm_sleep_ack`` are low from the first
 ``aon_clk`` edge after ``aon_rst_n`` falls until the reset ends, and the core,
-which then sees no sleep request, keeps running.
+which then sees no sleep request, reopens and keeps running. A request that
+stands when the reset ends is taken as a new one once the core has reopened,
+so ``clk`` must run for it to be acknowledged.
 
 After the reset the always-on side takes the idle threshold from the core
 again, at a fixed edge. Number the rising edges of ``aon_clk`` from 1 at the

@@ -332,10 +332,14 @@ the reset synchronously, since no ASAP7 scan flop has an asynchronous reset.
 the synchronized reset, so they fall the moment ``rst_n`` falls.
 
 The only crossings are between ``clk`` and ``aon_clk``: the core's idle
-status and sleep-ready flag into the always-on side, the sleep request into
-the core, each through a two-flop ``egq_sync``; the idle threshold, held in
-the core and taken under a synchronized request and acknowledge; and the
-resets. Each crossing is bounded by ``set_max_delay`` of one core period with
+status, sleep-ready flag and sleep-clear flag into the always-on side, the
+sleep request into the core, each through a two-flop ``egq_sync``; the idle
+threshold, held in the core and taken under a synchronized request and
+acknowledge; and the resets. The sleep request and the sleep-clear flag form
+a four-phase handshake, so the always-on side acknowledges only a sleep state
+that the core reached for the request now standing. The core's copy of the
+request does not take the core reset, so a request that stands through a core
+reset keeps the port closed. Each crossing is bounded by ``set_max_delay`` of one core period with
 ``-ignore_clock_latency``.
 
 Floorplan

@@ -305,10 +305,11 @@ Configuration, sleep and clocks
        taken
    * - ``sleep_hold``
      - ``egq_clock_ctrl`` to ``egq_write``
-     - hold ``xbar_accept`` low
+     - hold ``xbar_accept`` low; a core reset sets it while the request
+       stands
    * - ``fc_hold``
      - ``egq_clock_ctrl`` to ``egq_credit``
-     - hold ``fc_ready`` low
+     - hold ``fc_ready`` low; a core reset sets it while the request stands
    * - ``write_busy``
      - ``egq_ingress``, ``egq_write`` to ``egq_clock_ctrl``
      - a line is in the input stage, a TLP is open, or an entry or line is
@@ -339,8 +340,16 @@ Configuration, sleep and clocks
      - registered; none of the busy signals is set; forced low in core reset
    * - ``sleep_req``
      - ``egq_aon`` to ``egq_clock_ctrl``
-     - on ``aon_clk``, registered; synchronized in the core
+     - on ``aon_clk``, registered; follows ``pm_sleep_req``, but rises only
+       while the synchronized ``sleep_clear`` is high and falls only while it
+       is low; synchronized in the core by flops that the core reset leaves
+       alone
    * - ``sleep_ready``
      - ``egq_clock_ctrl`` to ``egq_aon``
      - registered; the core has drained, lowered ``fc_ready`` and turned its
-       gates off
+       gates off; kept through a core reset, and cleared at the end of the
+       opening after the request falls
+   * - ``sleep_clear``
+     - ``egq_clock_ctrl`` to ``egq_aon``
+     - registered; neither ``sleep_hold`` nor ``sleep_ready`` was set at the
+       last edge, so no sleep sequence is under way

@@ -46,7 +46,10 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_aon",
-      "+test=sleep"
+      "+test=sleep",
+      "+test=sleep_regrant",
+      "+test=sleep_regrant_idle",
+      "+test=sleep_reset_core"
     ]
   },
   "spec": "doc/interface.rst",

@@ -507,11 +507,14 @@ The sleep handshake is four-phase:
    lowers ``pm_sleep_ack``.
 
 If ``pm_sleep_req`` falls before ``pm_sleep_ack`` rises, the port reopens and
-never raises ``pm_sleep_ack``. A TLP that cannot get credits keeps the port
-awake, so sleep waits for the link partner. So does a header line that the
-crossbar holds. ``pm_sleep_req`` must stay high until ``pm_sleep_ack`` is high
-or the manager gives up, and must not rise again before ``pm_sleep_ack`` has
-fallen.
+never raises ``pm_sleep_ack``. The core takes every request in full, so a
+request given up less than four ``aon_clk`` cycles after it rose may keep the
+port closed until the fourth cycle, and if the request rises again by then the
+port goes on towards sleep without reopening. A TLP that cannot get credits
+keeps the port awake, so sleep waits for the link partner. So does a header
+line that the crossbar holds. ``pm_sleep_req`` must stay high until
+``pm_sleep_ack`` is high or the manager gives up, and must not rise again
+before ``pm_sleep_ack`` has fallen.
 
 Resets
 ------

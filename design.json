@@ -46,10 +46,7 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_aon",
-      "+test=sleep",
-      "+test=sleep_regrant",
-      "+test=sleep_regrant_idle",
-      "+test=sleep_reset_core"
+      "+test=sleep,sleep_regrant,sleep_regrant_idle,sleep_reset_core"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold_fix.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -42,6 +43,15 @@ set sta_crpr_enabled 0
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_repair_passes
 set sta_crpr_enabled 1
 report_corners "after flavor swap"
+
+# Swap clock cells of the late branches to faster flavors where setup or hold still misses its target, in ps
+# at the worst corner. The routed tree spreads wider than the built one, and a long path can then start on a
+# later branch than it ends on by more than the data cells' flavors give back.
+step "clock flavor swap"
+set clock_setup_target 10
+set clock_hold_target 5
+puts "Clock flavor swaps: [eco_clock_swap $clock_setup_target $clock_hold_target 40]"
+report_corners "after clock flavor swap"
 set swap_file [open $out/5_2_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]

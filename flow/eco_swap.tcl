@@ -15,7 +15,10 @@ foreach line [split [string trim [read $file]] \n] {
     if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
         error "cannot swap $name to $master"
     }
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster $master]
+    $inst setDoNotTouch $keep
     incr swaps
 }
 close $file

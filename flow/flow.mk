@@ -27,7 +27,7 @@ FLOW_INPUTS_scan_stitch = flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_cts_repair = flow/cts_repair.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_route = flow/route.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
-FLOW_INPUTS_eco = flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_INPUTS_eco = flow/eco.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/extract.tcl flow/hold_fix.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_INPUTS_final = flow/final.tcl flow/shrink_image.py $(FLOW_COMMON) $(FLOW_SDC)
 
 .PHONY: synth floorplan scan_swap pdn place scan_stitch cts cts_repair route eco final check_scan_chains bumps check_floorplan check_floorplan_bad flow_clean FORCE

@@ -16,13 +16,12 @@ Every port therefore consumes a one-line vendor-defined Type 0 message with
 Vendor ID 0x0000 as a configuration write, and another value needs a new run
 of the flow.
 
-Figures that depend on the implementation come from the release run, which
-is the clean ``make signoff`` run of release 1.1 (commit ``6e1812d``; its
-final database is byte for byte that of the earlier clean run of
-``9824a90``) whose final database the hand-off views are written from. Figures fixed by the
-specification or the flow settings are cited to them. In the release run the
-block has 54,697 standard cells after synthesis and 75,013 after routing,
-taps and fill aside, besides the twelve macros.
+Figures that depend on the implementation come from the sign-off run, the
+``make signoff`` run of commit ``0b25abd`` whose final database the hand-off
+views are written from. Figures fixed by the specification or the flow
+settings are cited to them. In the sign-off run the block has 53,665 standard
+cells after synthesis and 73,330 after routing, taps and fill aside, besides
+the twelve macros.
 
 Outline and pins
 ----------------
@@ -142,16 +141,16 @@ and you budget it at chip level.
 
    * - rail
      - limit
-     - release run
+     - sign-off run
    * - VDD
      - 2.4%
-     - 1.49%
+     - 1.54%
    * - VSS
      - 2.4%
-     - 1.20%
+     - 1.24%
 
-The worst drop in the release run is 10.4 mV on VDD and 8.4 mV on VSS, at a
-full-load power of 34.7 mW at TT. That power includes the
+The worst drop in the sign-off run is 10.8 mV on VDD and 8.7 mV on VSS, at a
+full-load power of 34.4 mW at TT. That power includes the
 register files' estimate, so the drop is an estimate too.
 
 Clocks
@@ -165,7 +164,7 @@ at the block's own synchronizers, so you need no phase relation between them.
 
 The block's tree starts at each clock pin. The table gives the insertion
 delay from the clock's edge at the pin to the block's registers in the
-release run, under the Liberty models' conditions (ideal input transition, no
+sign-off run, under the Liberty models' conditions (ideal input transition, no
 derate). Earliest and latest are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge, and the mean is the
 arrival that the port budgets count from.
@@ -179,20 +178,20 @@ arrival that the port budgets count from.
      - ``clk`` latest (ps)
      - ``aon_clk`` mean (ps)
    * - SS (0.63 V, 100 C)
-     - 437
-     - 480
-     - 532
-     - 96
+     - 415
+     - 457
+     - 510
+     - 99
    * - TT (0.70 V, 25 C)
-     - 307
-     - 332
-     - 364
-     - 66
+     - 291
+     - 316
+     - 347
+     - 67
    * - FF (0.77 V, 0 C)
-     - 228
-     - 247
-     - 272
-     - 49
+     - 215
+     - 236
+     - 267
+     - 50
 
 To balance the chip, drive each port's ``clk`` pin earlier than the crossbar's
 and link layer's registers by the mean insertion delay. The port budgets
@@ -409,11 +408,11 @@ out of the chains.
    * - chains
      - clock
      - ports
-     - length in the release run (flops)
+     - length in the sign-off run (flops)
    * - 0 to 15
      - ``clk``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 582
+     - 582, and 583 on chain 15
    * - 16
      - ``aon_clk``
      - ``scan_in[16]``, ``scan_out[16]``
@@ -426,7 +425,8 @@ transparent. In functional use both are low.
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts once per
 flop, and a chain of odd length delivers the complement of what was shifted
-in. In the release run every chain has an even length, and none inverts.
+in. In the sign-off run chain 15 has 583 flops and inverts, and the others
+have an even length.
 The flow writes the chain list, with each chain's clock, length and polarity,
 beside the final database, and the hand-off views do not include it.
 
@@ -436,7 +436,7 @@ Power
 Full load is all four VCs at line rate both ways, idle is no traffic with full
 credits and no sleep request, and partial load is one VC at a quarter of line
 rate (design plan, section Power). The table gives the power at TT on the
-final netlist with extracted wires in the release run. The register files
+final netlist with extracted wires in the sign-off run. The register files
 have a typical view only, from which the flow removes the kit's placeholder
 power, so their figures are estimates from 1.5 mW per ``fakeregfile_128x64``
 and 1.0 mW per ``fakeregfile_64x64`` at full load (16.5 mW for the twelve),
@@ -451,20 +451,20 @@ scaled by access counts in the other workloads.
      - share of full load
      - limit
    * - full load
-     - 16.53
+     - 16.19
      - 16.5
      -
      -
    * - idle
-     - 0.458
+     - 0.472
      - 0.000
-     - 2.77% for standard cells
+     - 2.91% for standard cells
      - 15%
    * - partial load
-     - 5.22
+     - 5.16
      - 4.05
-     - 31.6% for standard cells, and
-       28.1% with register files (estimate)
+     - 31.9% for standard cells, and
+       28.2% with register files (estimate)
      - 40%
 
 Hand-off views

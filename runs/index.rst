@@ -180,3 +180,19 @@ Runs
      - 0
      - 0 (258 rules)
      - 75,013 cells, 21,136.3 um2 die
+   * - ``sleep-handshake.rst``, layout of ``abb2d6a``, routed ECO with flavor swaps of data cells only
+     - routed ECO, setup missed
+     - -22.0
+     - -56.7
+     - -0.04 (SS), +5.0 (FF)
+     - 0
+     - 0 router violations
+     - 73,330 cells
+   * - ``sleep-handshake.rst``, the same routed database, routed ECO with clock flavor swaps, ``make signoff`` of ``0b25abd``
+     - GDS, SIGNOFF PASS, exit 0
+     - +10.0
+     - 0
+     - +16.6 (SS), +14.0 (TT), +5.2 (FF)
+     - 0
+     - 0 (258 rules)
+     - 73,330 cells, 21,136.3 um2 die

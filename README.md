@@ -11,25 +11,42 @@ macros.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final database of the release 1.1 runs of commits
-`9824a90` and `6e1812d`, which are the same (`runs/release-1.1.rst`): the payload macros in mirrored
-pairs across the middle with bank 0 at the east end, the header macros flush
-with the east edge, crossbar pins on the north edge and link pins on the
-south edge.
+The picture is the final database of the sign-off run of commit `0b25abd`
+(`runs/sleep-handshake.rst`): the payload macros in mirrored pairs across the
+middle with bank 0 at the east end, the header macros flush with the east
+edge, crossbar pins on the north edge and link pins on the south edge.
 
 ## Status
 
-Release 1.1 is commit `6e1812d`: **SIGNOFF PASS**, with every target of the
-specification met, and its clean `make signoff` ended with exit 0.
-Partial-load power, the target that release 1.0 (`7ee667b`) missed, is now
-31.6% of full load for standard cells and 28.1% with the register files'
-estimate, against 40% (46.7% and 35.9% in release 1.0), from root clock
-gates that open only when their branch has work. `signoff/pending` is
-empty. Commits after `6e1812d` change documents only.
+Commit `0b25abd` is signed off: **SIGNOFF PASS**, with every target of the
+specification met, and its `make signoff` ended with exit 0. It holds the
+mended sleep handshake (`abb2d6a`), the bench runs that test it, and a
+routed-ECO step that swaps clock cells of the tree's late branches to faster
+flavors (`runs/sleep-handshake.rst`). `signoff/pending` is empty. Commits after
+`0b25abd` change documents and run records only.
+
+## Sign-off of 0b25abd
+
+The block was laid out again from synthesis for the RTL change of `abb2d6a`,
+with eight threads and an empty `build/` (2026-12-22, 16:21 to 17:46 UTC, 84 minutes).
+It routed clean, but the routed ECO left -22.0 ps setup and -0.04 ps hold at
+SS. `0b25abd` adds the clock flavor swap to the routed ECO, and `make final`
+ran that stage and the final stage again on the same routed database (16
+minutes): +10.0 ps setup, +16.6 ps hold at SS. One `make signoff` of
+`0b25abd`, with every flow stage current by its stamps, then took 24 minutes
+(18:47 to 19:11 UTC) and ended with exit status 0:
+
+- sign-off: SIGNOFF PASS, 28 checks passed;
+- own checks: every check passed, and every bad-input case failed its check
+  as it must;
+- hand-off: views written, and their check and its four bad-input cases
+  passed.
+
+No clean run of `0b25abd` from an empty `build/` was made.
 
 ## Release 1.1
 
-Release 1.1 is commit `6e1812d`. One `make signoff` of it from a clean
+Release 1.1 is commit `6e1812d`, and its figures are in `runs/release-1.1.rst`. One `make signoff` of it from a clean
 clone with an empty `build/`, eight threads, nothing changed while it ran,
 took 197 minutes (21:44 to 01:01 UTC) and ended with exit status 0:
 
@@ -77,7 +94,7 @@ script; no input of the flow.
 
 ## RTL freeze
 
-The RTL was frozen at commit `bab6e9a` with `HEADER_ENTRIES` = 32. Two changes
+The RTL was frozen at commit `bab6e9a` with `HEADER_ENTRIES` = 32. Three changes
 have been made since, each for a reason from the reports:
 
 - The entry table keeps a third credit need per queue, so that the age-matrix
@@ -94,6 +111,14 @@ have been made since, each for a reason from the reports:
   gate loses nothing, a lock-step test runs the design against a copy with
   every root gate open (`tests/unit/gating/run.sh`), and the review's
   counterexample is a directed test (`tests/unit/threshold/run.sh`).
+- The sleep request passes from the always-on side to the core in a
+  four-phase handshake with a new flag, `sleep_clear`, so that `pm_sleep_ack`
+  answers only a sleep state reached for the request now standing, and a core
+  reset with the request standing leaves the port closed (`abb2d6a`;
+  `doc/interface.rst`, Idle and sleep and Resets). The bench's sleep run now
+  also gives up a request and raises it again one `aon_clk` cycle later, with
+  traffic and idle, and resets the core 78 times while a request stands; these
+  tests fail on the RTL before the change.
 
 The outline is fixed at 183.762 x 115.020 um (core 179.442 x 110.700 um), in
 the flow settings (`die_outline`) and in the sign-off limits (`die_area_um2`
@@ -101,45 +126,42 @@ at most 21,136.4 um2).
 
 ## Targets and results
 
-The figures come from the release 1.1 run of `6e1812d`, whose final
-database equals that of `9824a90` (both SIGNOFF PASS), unless the row says
-otherwise. Release 1.0's figures are beside them in
-`runs/release-1.1.rst`.
+The figures come from the sign-off run of `0b25abd`. Release 1.1's are beside
+them in `runs/sleep-handshake.rst`.
 
 | target | limit | result | source |
 | --- | --- | --- | --- |
-| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +22.2 ps at SS, +270.4 ps TT, +353.0 ps FF in functional mode; +222.1 ps at SS in shift mode | sign-off `slack` |
-| hold, extracted | 0 ps at SS, TT and FF | +10.4 ps SS, +14.7 ps TT, +6.6 ps FF, both modes | sign-off `slack` |
-| skew over every `clk` sink | 80 ps at each corner | 68.6 ps SS, 41.3 ps TT, 33.9 ps FF | `make measure_skew` |
-| clock slew | Liberty's and the specification's limits | 49.1 ps at TT (limit 60), no pin over | sign-off `clocks` |
-| port skew | 62.5 ps | 26.4 ps SS | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over: worst slew 0.302 ns at SS (0.268 ns TT, 0.265 ns FF) against 0.32 ns; worst capacitance 14.9 fF against 23.04 fF; fanout has no limit | sign-off `electrical` |
-| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 54,697 synthesized; 75,013 routed with taps and fill aside (13,080 hold buffers, 649 clock delay buffers) | sign-off `size`, final netlist |
-| outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 53.2% at floorplan, 66.1% final | `make measure_utilization`, sign-off `goals` |
-| Vt mix | SLVT at most 32% of standard cells | 6.40% | `make measure_vt_mix` |
-| clock gating | at least 92% of flops behind a gate | 99.12% | `make measure_clock_gating` |
+| setup, 38 ps uncertainty, 5% OCV, extracted | 0 ps at 800 MHz | +10.0 ps at SS, +249.6 ps TT, +349.0 ps FF in functional mode; +170.2 ps at SS in shift mode | sign-off `slack` |
+| hold, extracted | 0 ps at SS, TT and FF | +16.6 ps SS, +14.0 ps TT, +5.2 ps FF, both modes | sign-off `slack` |
+| skew over every `clk` sink | 80 ps at each corner | 68.2 ps SS, 39.0 ps TT, 40.2 ps FF | `make measure_skew` |
+| clock slew | Liberty's and the specification's limits | 48.8 ps at TT (limit 60), no pin over | sign-off `clocks` |
+| port skew | 62.5 ps | 22.7 ps SS | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over: worst slew 0.294 ns at SS (0.286 ns TT, 0.284 ns FF) against 0.32 ns; worst capacitance 11.1 fF against 23.04 fF; fanout has no limit | sign-off `electrical` |
+| cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 53,665 synthesized; 73,330 routed with taps and fill aside (13,092 hold buffers, 766 clock delay buffers) | sign-off `size`, final netlist |
+| outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 52.9% at floorplan, 65.4% final | `make measure_utilization`, sign-off `goals` |
+| Vt mix | SLVT at most 32% of standard cells | 7.46% | `make measure_vt_mix` |
+| clock gating | at least 92% of flops behind a gate | 99.09% | `make measure_clock_gating` |
 | routing, DRC, LVS | no violation, signals on M2 to M7 | 0 router violations; `routing`, `drc` (258 rules) and `lvs` pass | sign-off |
 | throughput | 50 GB/s each way | 51.2 GB/s in and 51.2 GB/s out | `test=full_load`, sign-off `bench` |
 | cut-through latency | at most 9 cycles | 7 cycles, from idle and awake | `test=latency` |
 | gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | sign-off `gatesim` |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20; both control survivors fail a test outside the locked testbench (`tests/unit/gating`, `tests/unit/macro_reset`) | sign-off `mutants` |
-| equivalence | final netlist equal to synthesized and to the RTL | `equiv` proved; `rtl` proved every output, clock, reset and macro input and 8,857 of 9,431 register next states, with 0 differences in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
-| scan shift | 17 chains, none broken | 17 of 17 on the final netlist, none inverting (16 of 582 flops, one of 40) | `make check_scan_chains` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20; survivor 90 fails the lock-step gating test (`tests/unit/gating`), and no test kills survivor 99 (see Known weaknesses) | sign-off `mutants` |
+| equivalence | final netlist equal to synthesized and to the RTL | `equiv` proved; `rtl` proved every output, clock, reset and macro input and 8,906 of 9,434 register next states, with 0 differences in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+| scan shift | 17 chains, none broken | 17 of 17 on the final netlist (15 of 582 flops, one of 583 that inverts, one of 40) | `make check_scan_chains` |
 | no SRAM access when idle | none in `test=idle` | none on any of the 12 macros | `make idle_sram_access` |
-| idle power | at most 15% of full-load standard-cell power | 2.77% (0.458 of 16.53 mW) | `make power_ratios` |
-| partial-load power | at most 40% of full load | 31.60% for standard cells (5.22 of 16.53 mW); 28.09% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
+| idle power | at most 15% of full-load standard-cell power | 2.91% (0.472 of 16.19 mW) | `make power_ratios` |
+| partial-load power | at most 40% of full load | 31.89% for standard cells (5.16 of 16.19 mW); 28.19% with SRAM power scaled by accesses (estimate) | `make power_ratios` |
 | four-state reset | no control output unknown after reset | none unknown on the final netlist | `make four_state_reset` |
-| IR drop | 2.4% at the workload's power | 1.49% on VDD (10.4 mV), 1.20% on VSS (8.4 mV), at 34.7 mW with the register files' estimate | sign-off `ir` |
+| IR drop | 2.4% at the workload's power | 1.54% on VDD (10.8 mV), 1.24% on VSS (8.7 mV), at 34.4 mW with the register files' estimate | sign-off `ir` |
 
 ![IR drop on VDD, M1](doc/images/ir_vdd.png)
 ![IR drop on VSS, M1](doc/images/ir_vss.png)
 
 The maps show the worst static drop at M1 in each square micron, blue for
-none and red for the worst (10.4 mV on VDD and 8.4 mV on VSS), with the
+none and red for the worst (10.8 mV on VDD and 8.7 mV on VSS), with the
 macros in grey. They are drawn by `flow/ir_map.py` from sign-off's voltage
-tables of the release 1.1 run of `9824a90`, whose database the release run
-of `6e1812d` repeated byte for byte. `make ir_split` splits the worst
+tables of the run of `0b25abd`. `make ir_split` splits the worst
 point's drop by layer (`runs/closure-signoff.rst`, on release 1.0).
 
 ## Hand-off views
@@ -167,34 +189,37 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`,
 `doc/units.rst`), the review table with the reviews of the third-need change
 and of the root-gate enables (`doc/design_review.rst`), the two Murphi models
 with the pipeline model's gate check (`doc/model_check.rst`), the RTL with
-the root-gate enables of release 1.1, the testbench with its reference model
-(locked since `62471be`), the unit tests outside it, the flow from RTL to
-GDS, the hand-off views with early and late timing models and their check,
-the integration notes (`doc/integration.rst`, on the `9824a90` run's
-figures), and the own checks, each with a case in `tests/cases` that must
-fail. Release 1.1 (`6e1812d`) is signed off: SIGNOFF PASS, exit 0, with
-partial-load power at 31.6% against 40% (46.7% in release 1.0).
+the root-gate enables of release 1.1 and the mended sleep handshake, the
+testbench (its reference model and row census locked), the unit tests outside
+it, the flow from RTL to GDS with the clock flavor swap in the routed ECO,
+the hand-off views with early and late timing models and their check, the
+integration notes (`doc/integration.rst`, on the `0b25abd` run's figures),
+and the own checks, each with a case in `tests/cases` that must fail.
+`0b25abd` is signed off: SIGNOFF PASS, exit 0.
 
 Open: no target of the specification, and nothing on the pending list. The
-known weaknesses below stand, the hold-buffer count and the routed ECO that
-adds no cells first among them.
+known weaknesses below stand, the thin setup and hold margins and the routed
+ECO that adds no cells first among them.
 
 ## Known weaknesses
 
-- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on the first sign-off run's database; rerouting every net got past it (82 minutes on the second run's database), but that ECO is not in the flow.
-- Hold buffers rose from 10,321 in release 1.0 to 13,080 in the release 1.1 run. The sized tree's later and smaller branches need more hold repair after the tree (10,959 buffers there, against 8,723 in a trial run of the same placement with the unsized tree, which ended with 11,432), and hold is still covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
-- The clock tree's latency at SS is about 530 to 590 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree; the tree step has a slew target of 60 ps at SS on placement estimates, and 10 buffers end up to 0.4 ps over it.
+- Setup at SS is +10.0 ps and hold at FF +5.2 ps, the targets of the clock flavor swap, which reached them only after the layout of `abb2d6a` had missed setup by 22 ps with the data cells' swaps alone. The swap reads the slow and fast corners only; TT is judged by sign-off.
+- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on release 1.1's first sign-off run's database; rerouting every net got past it (82 minutes on the second run's database), but that ECO is not in the flow. In the `0b25abd` run its hold fix left 6 endpoints under its own 10 ps margin.
+- Hold buffers are 13,092 in the `0b25abd` run, against 10,321 in release 1.0. The sized tree's later and smaller branches need more hold repair after the tree, and hold is still covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
+- The routed tree spreads wider than the built one (73 ps at SS against 51 ps in the `0b25abd` run), and the tree's latency at SS is about 510 to 580 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree.
+- No test kills control mutant 99, the configuration unit's acknowledge synchronizer without its reset. The unit waits two cycles after each core reset before it reads the synchronized acknowledge, and the two flops sample the acknowledge in those cycles, so the mutant is argued equivalent. It was not proved.
+- The bench does not test the release of a sleep request during a long core reset, a request raised less than two `aon_clk` cycles before `rst_n` rises, or an always-on reset while the port is asleep, and its `aon_clk` edges keep one phase against `clk`.
+- The core's sleep-request synchronizer and `sleep_clear` take no reset, by design: after a power-up with a core reset shorter than the request's way through the synchronizer, the core's sleep state is unknown until the always-on side's request arrives.
 - After an always-on reset an idle port raises `pm_idle` earlier than it would with its clocks running, since the core's view of the threshold acknowledge is clocked only with the write side (`doc/interface.rst`, Resets, which specifies this). The lock-step gating test allows exactly that difference.
 - The lock-step gating test, the threshold sweep and the entry table's lock-step test are not in CI; the gating test's random traffic loads the port 8 to 18% on average, with saturated bursts.
 - The hand-off Liberty models hold single-value setup and hold, no derate and no shift-mode model, and are compared with flat timing at a 10 fF load only; the register files' GDS cells are empty, since the kit ships no layout for them.
 - The entry table's bounded formal check reaches 7 cycles at 32 entries; the lock-step test is the main evidence (it reads the frozen revision from git).
-- The age-matrix scan ends at `third_need`, a near-critical setup path of the block (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
+- The age-matrix scan ends at `third_need`, the block's worst setup path in the `0b25abd` run (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
 - The pipeline model keeps per-entry ready bits, not the RTL's per-queue ready terms, its 4- and 5-entry runs use VC 0 only, and it has no WRR order registers, so their settling behind a closed scheduler gate is argued, and covered by the lock-step gating test, not model-checked (`doc/model_check.rst`).
 - The row census of the entry table runs in `make bench` only, not in sign-off's bench, coverage, mutants or gate-level runs.
 - A burst of activity shorter than one `aon_clk` cycle may not lower `pm_idle` (`doc/interface.rst`, Idle and sleep).
-- A scan chain of odd length inverts, since the scan flop's only output is inverted: chains 0 and 8 did in release 1.0, none does in the release 1.1 runs (16 chains of 582 flops, one of 40). The shift check accepts each chain's polarity, and the flow writes it beside the final database.
-- No flow stage reads slew on the extracted wires, and the route stage's report after detailed routing repeats the global route's estimates: a slew miss is first seen by sign-off. The design repair after the repairs at global route left 0.302 ns at SS in the `9824a90` run, 18 ps under the limit.
-- The routed ECO adds no cells, so its hold fix left 9 endpoints under its own margin in the `9824a90` run (sign-off's hold is +6.6 ps at FF).
+- A scan chain of odd length inverts, since the scan flop's only output is inverted: chain 15 (583 flops) does in the `0b25abd` run. The shift check accepts each chain's polarity, and the flow writes it beside the final database.
+- No flow stage reads slew on the extracted wires, and the route stage's report after detailed routing repeats the global route's estimates: a slew miss is first seen by sign-off. The worst data slew in the `0b25abd` run is 0.294 ns at SS, 26 ps under the limit.
 - Clock power is measured with zero-delay activity from one seed of each window, and the register files' own clock-pin power is not in any figure, since their Liberty carries no power tables.
 
 ## Using it
@@ -206,7 +231,7 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs, with the entry-table row census |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs (the sleep run holds four tests), with the entry-table row census |
 | `make model` | runs both Murphi models (outside CI, about 11 minutes) |
 | `make lint` | lints the RTL with Verilator |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement, in `build/flow` |

@@ -37,6 +37,10 @@ start of the first.
        case failed its check as it must; hand-off check and its four cases
        passed
 
+``signoff run --release -j 6`` on the final database, with the
+``runs/signoff.csv`` that the sign-off run recorded, gave SIGNOFF PASS with
+29 checks passed, the record among them (20:18 to 20:43 UTC).
+
 Synthesis to the repaired tree took 20 minutes, global routing and its repairs
 14, detailed routing 43 and the routed ECO, fill and final database 7.
 

@@ -42,7 +42,14 @@ minutes): +10.0 ps setup, +16.6 ps hold at SS. One `make signoff` of
 - hand-off: views written, and their check and its four bad-input cases
   passed.
 
-No clean run of `0b25abd` from an empty `build/` was made.
+`signoff run --release -j 6` on that database, with the `runs/signoff.csv`
+that it recorded, gave SIGNOFF PASS with 29 checks passed, the record among
+them (20:18 to 20:43 UTC). No clean run of `0b25abd` from an empty `build/`
+was made.
+
+CI, as a new user runs it (`.ci/run` on a clean clone of `a87de16`, whose
+inputs are those of `0b25abd`, with an empty `build/` and `HOME`), took 10
+minutes (591 s) and exited 0.
 
 ## Release 1.1
 
@@ -246,7 +253,7 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `tests/unit/threshold/run.sh all` | the threshold handshake after an always-on reset, swept over the write's offset, and its bad case |
 | `make root_enables` | setup of the root-gate enables at placement, at SS, and its bad case |
 | `make clock_activity clock_activity_case` | root and leaf gate open fractions, clock branch power and the enable terms of each root in the power windows, and a root tied open that must fail |
-| `make ci` | the test command: the checks that CI runs; `.ci/run` on a clean clone of `9c0715c` with an empty `build/` and `HOME` took 16 minutes (958 s, eight and six threads side by side) and exited 0 |
+| `make ci` | the test command: the checks that CI runs; `.ci/run` on a clean clone of `a87de16` with an empty `build/` and `HOME` took 10 minutes (591 s, eight and six threads side by side) and exited 0 |
 | `make signoff` | the flow to GDS, then `signoff run` with every group (recording `runs/signoff.csv`), every own check and the hand-off, side by side |
 
 `build/` is where every result goes. Each flow stage reruns when the content of

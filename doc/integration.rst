@@ -253,8 +253,9 @@ Resets), so you may drive them from any clock. The registers below each
 synchronizer take the reset on an edge of their clock, so that clock must run
 while its reset is low.
 
-The specification gives neither a minimum width nor an order of release, and
-each reset may be applied alone. Use the power-up sequence that the four-state
+The specification gives no order of release and no minimum width except at
+power-up (interface specification, section Resets), and each reset may be
+applied alone. Use the power-up sequence that the four-state
 reset simulation verifies (*Four-state reset simulation*, section Sequence):
 
 1. Start ``clk`` and ``aon_clk``.

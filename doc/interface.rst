@@ -509,8 +509,9 @@ The sleep handshake is four-phase:
 If ``pm_sleep_req`` falls before ``pm_sleep_ack`` rises, the port reopens and
 never raises ``pm_sleep_ack``. The core takes every request in full, so a
 request given up less than four ``aon_clk`` cycles after it rose may keep the
-port closed until the fourth cycle, and if the request rises again by then the
-port goes on towards sleep without reopening. A TLP that cannot get credits
+port closed for up to five ``aon_clk`` cycles after it rose, and if the
+request rises again by then the port goes on towards sleep without
+reopening. A TLP that cannot get credits
 keeps the port awake, so sleep waits for the link partner. So does a header
 line that the crossbar holds. ``pm_sleep_req`` must stay high until
 ``pm_sleep_ack`` is high or the manager gives up, and must not rise again
@@ -532,7 +533,9 @@ TLP that the reset cut, runs flow-control initialization again and sends
 its first updates once ``fc_ready`` is high. The crossbar likewise drops a TLP
 that the reset cut. ``xbar_ready`` rises within four cycles after ``rst_n``
 rises, and so do ``xbar_accept`` and ``fc_ready`` unless a sleep request
-stands. A transfer in the first cycle that they are high is taken. The
+stands. At power-up, hold ``rst_n`` low until at least three ``clk`` cycles
+after the first rising edge of ``aon_clk`` at which ``aon_rst_n`` is low. A
+transfer in the first cycle that they are high is taken. The
 always-on side keeps running and sees the port busy during the reset, so
 ``pm_idle`` falls, and it receives the reset value of ``IDLE_THRESHOLD``
 again. A core reset shorter than one ``aon_clk`` cycle may leave ``pm_idle``
@@ -546,7 +549,8 @@ are then low from the moment ``rst_n`` falls until ``pm_sleep_req`` falls.
 rises once the core is idle after the reset. It falls only after the request
 falls, as in step 4 of the handshake. A request that rises less than two
 ``aon_clk`` cycles before ``rst_n`` rises may be handled as one raised after
-the reset.
+the reset. A request that falls less than two ``aon_clk`` cycles before
+``rst_n`` rises may likewise be handled as one that falls after the reset.
 
 Always-on reset (``aon_rst_n`` low) clears the idle count and the handshake,
 and sets the idle threshold of the always-on side to 64, the reset value of
@@ -554,7 +558,9 @@ and sets the idle threshold of the always-on side to 64, the reset value of
 ``aon_clk`` edge after ``aon_rst_n`` falls until the reset ends, and the core,
 which then sees no sleep request, reopens and keeps running. A request that
 stands when the reset ends is taken as a new one once the core has reopened,
-so ``clk`` must run for it to be acknowledged.
+so ``clk`` must run for it to be acknowledged. After an always-on reset a
+request counts as raised no earlier than three ``aon_clk`` cycles after
+``aon_rst_n`` rises.
 
 After the reset the always-on side takes the idle threshold from the core
 again, at a fixed edge. Number the rising edges of ``aon_clk`` from 1 at the

@@ -216,7 +216,7 @@ ECO that adds no cells first among them.
 - The routed tree spreads wider than the built one (73 ps at SS against 51 ps in the `0b25abd` run), and the tree's latency at SS is about 510 to 580 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree.
 - No test kills control mutant 99, the configuration unit's acknowledge synchronizer without its reset. The unit waits two cycles after each core reset before it reads the synchronized acknowledge, and the two flops sample the acknowledge in those cycles, so the mutant is argued equivalent. It was not proved.
 - The bench does not test the release of a sleep request during a long core reset, a request raised less than two `aon_clk` cycles before `rst_n` rises, or an always-on reset while the port is asleep, and its `aon_clk` edges keep one phase against `clk`.
-- The core's sleep-request synchronizer and `sleep_clear` take no reset, by design: after a power-up with a core reset shorter than the request's way through the synchronizer, the core's sleep state is unknown until the always-on side's request arrives.
+- The core's sleep-request synchronizer and `sleep_clear` take no reset, by design, so the core reset at power-up has a minimum width (interface specification, section Resets).
 - After an always-on reset an idle port raises `pm_idle` earlier than it would with its clocks running, since the core's view of the threshold acknowledge is clocked only with the write side (`doc/interface.rst`, Resets, which specifies this). The lock-step gating test allows exactly that difference.
 - The lock-step gating test, the threshold sweep and the entry table's lock-step test are not in CI; the gating test's random traffic loads the port 8 to 18% on average, with saturated bursts.
 - The hand-off Liberty models hold single-value setup and hold, no derate and no shift-mode model, and are compared with flat timing at a 10 fF load only; the register files' GDS cells are empty, since the kit ships no layout for them.

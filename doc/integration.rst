@@ -17,7 +17,7 @@ Vendor ID 0x0000 as a configuration write, and another value needs a new run
 of the flow.
 
 Figures that depend on the implementation come from the sign-off run, the
-``make signoff`` run of commit ``0b25abd`` whose final database the hand-off
+``make signoff`` run of commit ``e09e823`` whose final database the hand-off
 views are written from. Figures fixed by the specification or the flow
 settings are cited to them. In the sign-off run the block has 53,665 standard
 cells after synthesis and 73,330 after routing, taps and fill aside, besides

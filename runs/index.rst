@@ -188,7 +188,15 @@ Runs
      - 0
      - 0 router violations
      - 73,330 cells
-   * - ``sleep-handshake.rst``, the same routed database, routed ECO with clock flavor swaps, ``make signoff`` of ``0b25abd``
+   * - ``sleep-handshake.rst``, the same routed database, routed ECO with clock flavor swaps, ``make signoff`` of ``0b25abd`` on those stages (not a clean run)
+     - GDS, SIGNOFF PASS, exit 0
+     - +10.0
+     - 0
+     - +16.6 (SS), +14.0 (TT), +5.2 (FF)
+     - 0
+     - 0 (258 rules)
+     - 73,330 cells, 21,136.3 um2 die
+   * - ``clean-signoff.rst``, clean ``make signoff`` of ``e09e823`` (flow inputs of ``0b25abd``)
      - GDS, SIGNOFF PASS, exit 0
      - +10.0
      - 0

@@ -11,45 +11,44 @@ macros.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final database of the sign-off run of commit `0b25abd`
-(`runs/sleep-handshake.rst`): the payload macros in mirrored pairs across the
-middle with bank 0 at the east end, the header macros flush with the east
-edge, crossbar pins on the north edge and link pins on the south edge.
+The picture is the final database of the clean sign-off run of commit
+`e09e823` (`runs/clean-signoff.rst`): the payload macros in mirrored pairs
+across the middle with bank 0 at the east end, the header macros flush with
+the east edge, crossbar pins on the north edge and link pins on the south
+edge.
 
 ## Status
 
-Commit `0b25abd` is signed off: **SIGNOFF PASS**, with every target of the
-specification met, and its `make signoff` ended with exit 0. It holds the
-mended sleep handshake (`abb2d6a`), the bench runs that test it, and a
-routed-ECO step that swaps clock cells of the tree's late branches to faster
-flavors (`runs/sleep-handshake.rst`). `signoff/pending` is empty. Commits after
-`0b25abd` change documents and run records only.
+Commit `e09e823` is signed off: one `make signoff` of it from a clean clone
+with an empty `build/` gave **SIGNOFF PASS**, with every target of the
+specification met, and ended with exit 0. It holds the mended sleep handshake
+(`abb2d6a`), the bench runs that test it, and a routed-ECO step that swaps
+clock cells of the tree's late branches to faster flavors
+(`runs/sleep-handshake.rst`). `signoff/pending` is empty. Commits after
+`e09e823` change documents and run records only.
 
-## Sign-off of 0b25abd
+## Sign-off of e09e823
 
-The block was laid out again from synthesis for the RTL change of `abb2d6a`,
-with eight threads and an empty `build/` (2026-12-22, 16:21 to 17:46 UTC, 84 minutes).
-It routed clean, but the routed ECO left -22.0 ps setup and -0.04 ps hold at
-SS. `0b25abd` adds the clock flavor swap to the routed ECO, and `make final`
-ran that stage and the final stage again on the same routed database (16
-minutes): +10.0 ps setup, +16.6 ps hold at SS. One `make signoff` of
-`0b25abd`, with every flow stage current by its stamps, then took 24 minutes
-(18:47 to 19:11 UTC) and ended with exit status 0:
+One `make signoff` of commit `e09e823` from a clean clone with an empty
+`build/`, eight threads, ran every stage from synthesis to GDS, then
+`signoff run` with every group, every own check and the hand-off, in 104
+minutes (2026-12-22, 22:07 to 23:51 UTC), and ended with exit status 0:
 
-- sign-off: SIGNOFF PASS, 28 checks passed;
+- sign-off: SIGNOFF PASS, 27 checks passed; `lock` was not applicable in the
+  clean clone, which has no locked limits beside it, and passed in the
+  release run below;
 - own checks: every check passed, and every bad-input case failed its check
   as it must;
 - hand-off: views written, and their check and its four bad-input cases
   passed.
 
-`signoff run --release -j 6` on that database, with the `runs/signoff.csv`
-that it recorded, gave SIGNOFF PASS with 29 checks passed, the record among
-them (20:18 to 20:43 UTC). No clean run of `0b25abd` from an empty `build/`
-was made.
+`signoff run --release -j 6` on that database, from the working checkout at
+`e09e823` with the `runs/signoff.csv` that the run recorded, gave SIGNOFF
+PASS with 29 checks passed, `lock` and `record` among them (23:53 to 00:20
+UTC). The run record is `runs/clean-signoff.rst`.
 
-CI, as a new user runs it (`.ci/run` on a clean clone of `a87de16`, whose
-inputs are those of `0b25abd`, with an empty `build/` and `HOME`), took 10
-minutes (591 s) and exited 0.
+CI, as a new user runs it (`.ci/run` on a clean clone of `e09e823`, with an
+empty `build/` and `HOME`), took 9 minutes (530 s) and exited 0.
 
 ## Release 1.1
 
@@ -133,8 +132,9 @@ at most 21,136.4 um2).
 
 ## Targets and results
 
-The figures come from the sign-off run of `0b25abd`. Release 1.1's are beside
-them in `runs/sleep-handshake.rst`.
+The figures come from the clean sign-off run of `e09e823`
+(`runs/clean-signoff.rst`). Release 1.1's are beside them in
+`runs/sleep-handshake.rst`.
 
 | target | limit | result | source |
 | --- | --- | --- | --- |
@@ -142,7 +142,7 @@ them in `runs/sleep-handshake.rst`.
 | hold, extracted | 0 ps at SS, TT and FF | +16.6 ps SS, +14.0 ps TT, +5.2 ps FF, both modes | sign-off `slack` |
 | skew over every `clk` sink | 80 ps at each corner | 68.2 ps SS, 39.0 ps TT, 40.2 ps FF | `make measure_skew` |
 | clock slew | Liberty's and the specification's limits | 48.8 ps at TT (limit 60), no pin over | sign-off `clocks` |
-| port skew | 62.5 ps | 22.7 ps SS | sign-off `clocks` |
+| port skew | 62.5 ps | 22.7 ps SS, 21.3 ps TT, 24.5 ps FF | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over: worst slew 0.294 ns at SS (0.286 ns TT, 0.284 ns FF) against 0.32 ns; worst capacitance 11.1 fF against 23.04 fF; fanout has no limit | sign-off `electrical` |
 | cells | about 50,000, `HEADER_ENTRIES` 32 to 64 | `HEADER_ENTRIES` = 32: 53,665 synthesized; 73,330 routed with taps and fill aside (13,092 hold buffers, 766 clock delay buffers) | sign-off `size`, final netlist |
 | outline | 1.6:1, 53% utilization, at most 21,136.4 um2 | 183.762 x 115.020 um (21,136.3 um2); 52.9% at floorplan, 65.4% final | `make measure_utilization`, sign-off `goals` |
@@ -168,7 +168,7 @@ them in `runs/sleep-handshake.rst`.
 The maps show the worst static drop at M1 in each square micron, blue for
 none and red for the worst (10.8 mV on VDD and 8.7 mV on VSS), with the
 macros in grey. They are drawn by `flow/ir_map.py` from sign-off's voltage
-tables of the run of `0b25abd`. `make ir_split` splits the worst
+tables of the run of `e09e823`. `make ir_split` splits the worst
 point's drop by layer (`runs/closure-signoff.rst`, on release 1.0).
 
 ## Hand-off views
@@ -200,9 +200,9 @@ the root-gate enables of release 1.1 and the mended sleep handshake, the
 testbench (its reference model and row census locked), the unit tests outside
 it, the flow from RTL to GDS with the clock flavor swap in the routed ECO,
 the hand-off views with early and late timing models and their check, the
-integration notes (`doc/integration.rst`, on the `0b25abd` run's figures),
+integration notes (`doc/integration.rst`, on the `e09e823` run's figures),
 and the own checks, each with a case in `tests/cases` that must fail.
-`0b25abd` is signed off: SIGNOFF PASS, exit 0.
+`e09e823` is signed off: SIGNOFF PASS from a clean checkout, exit 0.
 
 Open: no target of the specification, and nothing on the pending list. The
 known weaknesses below stand, the thin setup and hold margins and the routed
@@ -211,9 +211,9 @@ ECO that adds no cells first among them.
 ## Known weaknesses
 
 - Setup at SS is +10.0 ps and hold at FF +5.2 ps, the targets of the clock flavor swap, which reached them only after the layout of `abb2d6a` had missed setup by 22 ps with the data cells' swaps alone. The swap reads the slow and fast corners only; TT is judged by sign-off.
-- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on release 1.1's first sign-off run's database; rerouting every net got past it (82 minutes on the second run's database), but that ECO is not in the flow. In the `0b25abd` run its hold fix left 6 endpoints under its own 10 ps margin.
-- Hold buffers are 13,092 in the `0b25abd` run, against 10,321 in release 1.0. The sized tree's later and smaller branches need more hold repair after the tree, and hold is still covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
-- The routed tree spreads wider than the built one (73 ps at SS against 51 ps in the `0b25abd` run), and the tree's latency at SS is about 510 to 580 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree.
+- The routed hold ECO adds no cells. With new cells and only the neighbours' wires rerouted, detailed routing stopped on DRT-1231 (a pin with no access point) on release 1.1's first sign-off run's database; rerouting every net got past it (82 minutes on the second run's database), but that ECO is not in the flow. In the `e09e823` run its hold fix left 6 endpoints under its own 10 ps margin.
+- Hold buffers are 13,092 in the `e09e823` run, against 10,321 in release 1.0. The sized tree's later and smaller branches need more hold repair after the tree, and hold is still covered by margins at global route (18 ps, 28 ps at the register files) rather than by a better estimate.
+- The routed tree spreads wider than the built one (73 ps at SS against 51 ps in the `e09e823` run), and the tree's latency at SS is about 510 to 580 ps at global route, not the 400 ps aimed at, because the sized buffers are slower than the `BUFx12` tree.
 - No test kills control mutant 99, the configuration unit's acknowledge synchronizer without its reset. The unit waits two cycles after each core reset before it reads the synchronized acknowledge, and the two flops sample the acknowledge in those cycles, so the mutant is argued equivalent. It was not proved.
 - The bench does not test the release of a sleep request during a long core reset, a request raised less than two `aon_clk` cycles before `rst_n` rises, or an always-on reset while the port is asleep, and its `aon_clk` edges keep one phase against `clk`.
 - The core's sleep-request synchronizer and `sleep_clear` take no reset, by design, so the core reset at power-up has a minimum width (interface specification, section Resets).
@@ -221,12 +221,12 @@ ECO that adds no cells first among them.
 - The lock-step gating test, the threshold sweep and the entry table's lock-step test are not in CI; the gating test's random traffic loads the port 8 to 18% on average, with saturated bursts.
 - The hand-off Liberty models hold single-value setup and hold, no derate and no shift-mode model, and are compared with flat timing at a 10 fF load only; the register files' GDS cells are empty, since the kit ships no layout for them.
 - The entry table's bounded formal check reaches 7 cycles at 32 entries; the lock-step test is the main evidence (it reads the frozen revision from git).
-- The age-matrix scan ends at `third_need`, the block's worst setup path in the `0b25abd` run (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
+- The age-matrix scan ends at `third_need`, the block's worst setup path in the `e09e823` run (`doc/design_review.rst`, R20); no run has closed it at 64 entries.
 - The pipeline model keeps per-entry ready bits, not the RTL's per-queue ready terms, its 4- and 5-entry runs use VC 0 only, and it has no WRR order registers, so their settling behind a closed scheduler gate is argued, and covered by the lock-step gating test, not model-checked (`doc/model_check.rst`).
 - The row census of the entry table runs in `make bench` only, not in sign-off's bench, coverage, mutants or gate-level runs.
 - A burst of activity shorter than one `aon_clk` cycle may not lower `pm_idle` (`doc/interface.rst`, Idle and sleep).
-- A scan chain of odd length inverts, since the scan flop's only output is inverted: chain 15 (583 flops) does in the `0b25abd` run. The shift check accepts each chain's polarity, and the flow writes it beside the final database.
-- No flow stage reads slew on the extracted wires, and the route stage's report after detailed routing repeats the global route's estimates: a slew miss is first seen by sign-off. The worst data slew in the `0b25abd` run is 0.294 ns at SS, 26 ps under the limit.
+- A scan chain of odd length inverts, since the scan flop's only output is inverted: chain 15 (583 flops) does in the `e09e823` run. The shift check accepts each chain's polarity, and the flow writes it beside the final database.
+- No flow stage reads slew on the extracted wires, and the route stage's report after detailed routing repeats the global route's estimates: a slew miss is first seen by sign-off. The worst data slew in the `e09e823` run is 0.294 ns at SS, 26 ps under the limit.
 - Clock power is measured with zero-delay activity from one seed of each window, and the register files' own clock-pin power is not in any figure, since their Liberty carries no power tables.
 
 ## Using it
@@ -253,7 +253,7 @@ repository. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `tests/unit/threshold/run.sh all` | the threshold handshake after an always-on reset, swept over the write's offset, and its bad case |
 | `make root_enables` | setup of the root-gate enables at placement, at SS, and its bad case |
 | `make clock_activity clock_activity_case` | root and leaf gate open fractions, clock branch power and the enable terms of each root in the power windows, and a root tied open that must fail |
-| `make ci` | the test command: the checks that CI runs; `.ci/run` on a clean clone of `a87de16` with an empty `build/` and `HOME` took 10 minutes (591 s, eight and six threads side by side) and exited 0 |
+| `make ci` | the test command: the checks that CI runs; `.ci/run` on a clean clone of `e09e823` with an empty `build/` and `HOME` took 9 minutes (530 s, eight and six threads side by side) and exited 0 |
 | `make signoff` | the flow to GDS, then `signoff run` with every group (recording `runs/signoff.csv`), every own check and the hand-off, side by side |
 
 `build/` is where every result goes. Each flow stage reruns when the content of
